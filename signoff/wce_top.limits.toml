@@ -1,0 +1,75 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+# acquisition clocks
+[[timing.clock]]
+name = ["clk_smp"]
+modes = ["func"]
+period_ns = 7.143
+uncertainty_ns = [0.05, 0.2142]
+
+[[timing.clock]]
+name = ["clk_half"]
+modes = ["func"]
+period_ns = 14.286
+uncertainty_ns = [0.05, 0.4285]
+
+[[timing.clock]]
+name = ["clk_qtr"]
+modes = ["func"]
+period_ns = 28.572
+uncertainty_ns = [0.05, 0.8571]
+
+# host clock
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# scan shift
+[[timing.clock]]
+name = ["test_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# west edge
+[[timing.port]]
+name = ["smp*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["trig*"]
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+# east edge
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "res_ready"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp", "res_valid", "res_data*", "res_last"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# sustained workload of the testbench
+[[goal]]
+figure = "bench_fit_cycles_per_segment"
+max = 64.0
