@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and a second set of cases was worked through later against the same documents. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A position re-arms by itself and copied the ``cfg_`` bus at each arm, so a gain written near a re-arm edge can be taken half old and half new.
+     - serious
+     - Configuration writes only while the arm bit is clear (ERROR otherwise). The bus is copied only on the rising edge of the synchronized ``cfg_arm``, and re-arms reuse the copy.
+     - bench ``ahb``
+   * - R2
+     - After a packet the ring re-arms and port A overwrites the window, while the host learns of it 35 to 75 ns later, so a read in that window returns a new sample with OKAY.
+     - serious
+     - The bridge answers ``rd_err`` when the ring is not frozen in the cycle of the read, and re-arm waits while a read is pending. The slave gives ERROR on ``rd_err``.
+     - bench ``rearm``
+   * - R3
+     - With the link on clk_qtr, four positions offer a segment only every 51 clk_qtr cycles, against 43 for three lanes.
+     - serious
+     - The link runs on clk_half, and the writer hands words to clk_qtr with ``qtr_phase``.
+     - bench ``workload`` (``fit_cycles_per_segment``)
+   * - R4
+     - With ``test_clk`` parked low, ``test_mode`` falling switches a divided clock's mux from 0 to a divider bit of 1, a rising edge with no clk_smp edge and a pulse shorter than 0.4 ns.
+     - serious
+     - Shift is entered and left with ``test_clk`` parked high.
+     - divider simulation from all four divider states
+   * - R5
+     - A partition's reset re-timing register is a scan cell, so shifting through it resets its domain during shift.
+     - serious
+     - Every asynchronous reset net is held inactive by ``test_mode`` after its last register.
+     - scan shift simulation through every chain
+   * - R6
+     - The acquisition reset stops clk_half, so a partition's clk_half re-timing register never passes the reset on, and the host admits a ring read while the bridge is still in reset.
+     - serious
+     - Re-timing registers are cleared asynchronously by their incoming reset, the divider is reset on a clk_smp edge, and the host's view of the acquisition reset is released from the last acquisition stage.
+     - bench ``smp_reset``
+   * - R7
+     - Clearing the FIFO on both sides for either reset lets the read side capture an intermediate Gray code and present stale words.
+     - serious
+     - Record pointers are reset by ``hresetn`` alone, the write side publishes whole records, and ``rst_smp_n`` drops only the record in progress.
+     - bench ``smp_reset``, ``host_reset``
+   * - R8
+     - ``trig`` from a partition register and scan ports wired to partition chains fail the top's port-register window, since a partition's clock pin arrives about 2 ns before its registers.
+     - serious
+     - ``trig`` is re-registered in the west strip, and each partition chain is entered and left through a top register.
+     - signoff clocks check of the top, both modes
+   * - R9
+     - A TopMetal2-only grid runs parallel to the Metal1 rails and never reaches the top's rows.
+     - serious
+     - Metal1 rails, vertical TopMetal1 straps and Metal5 straps over the memories in the top's own regions, joined to TopMetal2.
+     - signoff grid and ir checks of the top
+   * - R10
+     - A late or missing 90% point leaves the selector without a start that fits the window.
+     - minor
+     - The segment starts at the latest start that fits and the record carries a flag.
+     - bench ``clamp``
+   * - R11
+     - In shift, ``test_clk`` crosses about 2.3 mm to the hclk mux, which with a 4.5 ns hclk tree breaks the 5.1 ns cap and the 0.6 ns skew.
+     - minor
+     - hclk tree of about 3.5 ns and a buffered ``test_clk`` trunk of about 1.0 ns.
+     - skew and insertion-delay script, both modes and corners
+   * - R12
+     - Phase registers at the leaf latency capture from root-clocked divider registers, about 1.8 ns short of hold at the fast corner.
+     - minor
+     - A delay chain sized for the fast corner, placed by the divider.
+     - hold at the fast corner, both modes
+   * - R13
+     - The kit's memory fast views are at -55 C, while the cells' fast corner is -40 C.
+     - minor
+     - The documents say that the fast corner combines them.
+     - none
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With a 20-sample ramp and the trigger at mid-level, the base includes nine ramp samples, the 10% point lies before the trigger and the energy window misses the start of the edge, while a model with the same definitions agrees.
+     - serious
+     - Extraction and energy run on the stream delayed by a programmable lead. The base comes from the 16 samples before the lead point, where the 10% search and the energy window start.
+     - bench ``ramp``, model self-test
+   * - S2
+     - ``rst_smp_n`` asserted asynchronously just before a clk_qtr edge that completes a record changes the FIFO write pointer's inputs inside its setup window, and the pointer, which only ``hresetn`` clears, can take a value that was never written.
+     - serious
+     - The assertion is synchronized to clk_smp, the divider stops first, and the domains are cleared two clk_smp cycles later, after the last divided edge has reached every register.
+     - bench ``smp_reset`` at each clk_smp cycle offset; recovery and removal in signoff timing
+   * - S3
+     - A partition repairs hold between clk_smp and clk_half with its pins arriving together, but at the top the pins can be 0.2 ns apart with 0.125 ns of OCV on top, so a repaired path fails by about 0.3 ns inside a hardened block.
+     - serious
+     - The partition's constraints carry the top's share of the crossing skew plus its OCV as inter-clock hold uncertainty in both directions, and a larger hold uncertainty in shift.
+     - partition signoff timing; flat timing script
+   * - S4
+     - Disarming and re-arming during a packet, with a new channel written in between, changes the configuration under the rest of the packet.
+     - serious
+     - A disarm completes the current capture and packet. The arm acknowledge follows the arm bit and falls only after that packet, and configuration and arm writes are accepted only while the two agree.
+     - bench ``disarm``
+   * - S5
+     - ``hresetn`` alone while the formatter is in mid-record returns the pointers to 0, and the rest of the record is published with the start of an old one.
+     - serious
+     - The write-side reset also discards the record in progress, and formatter words are ignored until the next record's first word.
+     - bench ``host_reset``
+   * - S6
+     - An access whose address phase ends in the first hclk cycle after ``hresetn`` rises is lost while a synchronizer still holds the slave in reset.
+     - serious
+     - The address-phase registers and ``hreadyout`` control are reset by ``hresetn`` directly, and a captured access waits until the rest of the host logic has left reset.
+     - bench ``host_reset``

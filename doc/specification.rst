@@ -1,0 +1,294 @@
+Specification
+=============
+
+Bosten-WCE captures and characterizes the switching transients of four devices under test in a gate-driver evaluation instrument. Each position delivers gate voltage, drain voltage and drain current as 16-bit samples at 140 MS/s. The engine corrects offset and gain, triggers on a switching edge, keeps a 256-sample window of each channel, measures overshoot, 10/90% edge times and switching energy, and fits a second-order linear predictor to 128 samples of the ringing after the edge. Results leave as 8-word records on a 32-bit stream on the host clock, and the engine is configured through an AHB-Lite slave. The process is IHP SG13G2 with the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Ports, registers, formats and reset behaviour are given in the interface specification, and the fit's arithmetic in the fit specification.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - memories
+   * - top
+     - ``wce_top``
+     - 1
+     - 16,000 of its own
+     - 4 segment banks, 1 result FIFO
+   * - partition
+     - ``wce_position``
+     - ``u_position0`` to ``u_position3``
+     - 16,000 each
+     - 3 rings
+
+The partition is hardened once and placed four times, all in orientation R0. It has no parameters. The top has one, ``FIT_LANES`` (1 to 3), set after the first synthesis to bring the top's own cell count nearest 16,000.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - count
+     - clocks
+     - size (um)
+   * - ring, one per channel
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 12
+     - port A write on clk_smp, port B read on clk_half
+     - 419.95 x 136.97
+   * - segment bank, one per position
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - clk_qtr
+     - 784.48 x 191.34
+   * - result FIFO
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - port A write on clk_qtr, port B read on hclk
+     - 702.83 x 136.97
+
+Every memory sits behind a wrapper (``wce_ring_ram``, ``wce_bank_ram``, ``wce_result_ram``) that ties the BIST inputs low, A_DLY and B_DLY high and the bit masks high, and holds the memory enable low while ``scan_en`` is high. A two-port memory has no conflict handling, so the logic never reads an address in the cycle that writes it: port B of a ring reads only frozen rings, and the FIFO's read side reads only published records.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - setup / hold uncertainty (ns)
+     - mode
+   * - clk_smp
+     - port ``clk_smp``, west edge, mid-height
+     - 7.1429
+     - 0.215 / 0.05
+     - func
+   * - clk_half
+     - divider register in ``wce_top``, behind a clock mux
+     - 14.2857
+     - 0.429 / 0.05
+     - func
+   * - clk_qtr
+     - divider register in ``wce_top``, behind a clock mux, top only
+     - 28.5714
+     - 0.858 / 0.05
+     - func
+   * - hclk
+     - port ``hclk``, east edge, mid-height
+     - 20.0
+     - 0.6 / 0.05
+     - func
+   * - test_clk
+     - port ``test_clk``, west edge beside clk_smp
+     - 40.0
+     - 1.2 / 0.05
+     - shift
+
+The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its clk_half bit toggles on every clk_smp edge, and its clk_qtr bit toggles only on the edges where the clk_half bit rises. From any state, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
+
+The divider also drives two phase signals: ``half_phase`` on clk_smp, high in the clk_smp cycle that ends on a clk_half rising edge, and ``qtr_phase`` on clk_half, high in the clk_half cycle that ends on a clk_qtr rising edge. They are registered in their domains at the common leaf latency. The divider registers are clocked at the root, so the phase registers capture from a source that launches about 1.8 ns earlier than their own clock. A delay chain sized for hold at the fast corner sits between them, beside the divider.
+
+Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a clock mux at each of the four clock roots selects ``test_clk``, and every flip-flop, the divider's included, shifts. Shift is entered and left with ``test_clk`` parked high. At each change of ``test_mode`` every mux output can then only fall, and the first rising edge after it comes from clk_smp and the divider.
+
+Resets
+------
+
+``rst_smp_n`` resets the acquisition side (clk_smp, clk_half and clk_qtr logic and the divider), and ``hresetn`` the host side (hclk logic).
+
+``rst_smp_n`` is sampled by clk_smp through a synchronizer, and its assertion is sequenced. The divider stops at the edge after the low level is seen, and the acquisition domains are cleared two clk_smp cycles later. By then the last divided edge, at most 4.5 ns into the tree, has reached every register, so no clk_half or clk_qtr register can capture a half-cleared input. A reset asserted asynchronously would instead let the FIFO's write side see its inputs change within a setup window, and the record pointer, which that reset does not clear, could take a value that was never written. The clear lasts at least 8 clk_smp cycles. The divider takes its reset and restart on a clk_smp edge, so no pulse shorter than the memories' 0.4 ns minimum reaches a clock pin. The domains are released in the order clk_smp, clk_half, clk_qtr, each through a synchronizer in its own domain.
+
+Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-time each through one register in its domain before fanning out. That register is cleared asynchronously by its incoming reset, so assertion reaches every register at once even while clk_half is stopped. Every asynchronous reset net is held inactive by ``test_mode`` after its last register, so no scan cell drives a reset in ``shift``.
+
+The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk synchronizer, so no host access reaches acquisition logic that is still in reset. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
+
+Data flow and pipeline
+----------------------
+
+A position (``wce_position``) holds these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - correction (x3)
+     - clk_smp
+     - ``(x - offset) x gain``, gain in Q2.14, rounded and saturated to 16 bits
+   * - trigger
+     - clk_smp
+     - level crossing with slope threshold on a selected channel and direction, armed once the pre-trigger samples are in the ring
+   * - ring control (x3)
+     - clk_smp write, clk_half read
+     - continuous write while armed, ``pre`` samples before the trigger and 256 - ``pre`` from it, then frozen
+   * - packer
+     - clk_smp to clk_half
+     - two corrected samples of each channel into one clk_half word, using ``half_phase``
+   * - lead delay
+     - clk_half
+     - the packed stream delayed by ``lead`` samples
+   * - extraction (x3)
+     - clk_half, two samples a cycle
+     - base level, 10% and 90% points of the step from base to the programmed final level, peak and overshoot
+   * - energy
+     - clk_half, two multipliers
+     - sum of drain voltage times drain current over a window that starts ``lead`` samples before the trigger
+   * - segment selector
+     - clk_half
+     - the measurement words and 128 samples of the programmed channel, from a programmed offset after that channel's 90% point
+   * - ring read bridge
+     - clk_half
+     - host reads of a frozen ring, arbitrated with the selector on port B
+   * - configuration copy
+     - clk_smp
+     - the ``cfg_`` bus copied on the rising edge of the synchronized arm; the arm acknowledge
+
+The extraction and energy window starts ``lead`` samples before the trigger. A trigger set at mid-level lies inside the edge. With a 20-sample ramp from 0 to 10,000 and the level at 5,000, the 16 samples before the trigger include nine from the ramp, the base comes out as 1,406 and the 10% point lies before the trigger, so a window that starts at the trigger reports an edge of 9 samples for one of 16. A lead of 16 takes the base from the flat part before the edge and starts the 10% search and the energy window ahead of it.
+
+The trigger latency is fixed at 6 clk_smp cycles from a sample at the ``smp`` pins to ``trig``: the port register in the top, offset subtraction, multiplier partial products, multiplier sum with rounding and saturation, the decision register in the partition and the output register in the top. One further cycle stays in reserve against the 7-cycle limit.
+
+The top (``wce_top``) holds these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - port registers
+     - clk_smp
+     - the 196 sample inputs and the 4 trigger outputs, in a strip along the west edge
+   * - clocks and resets
+     - clk_smp
+     - divider, clock muxes, phase signals, reset sequencing and synchronizers
+   * - segment writer (x4)
+     - clk_half link, clk_qtr bank
+     - four link words into one bank word, handed to clk_qtr with ``qtr_phase``, a packet into a free slot (8 slots of 64 words)
+   * - bank arbiter (x4)
+     - clk_qtr
+     - one access a cycle, fit reads first, writes from a two-word buffer
+   * - fit
+     - clk_qtr
+     - lag-0, lag-1 and lag-2 products of ``FIT_LANES`` samples a cycle into 40-bit sums, then, overlapped with the next segment, Cramer's rule with one shared multiplier and a divider, an integer square root, CORDIC vectoring and a logarithm table
+   * - result formatter
+     - clk_qtr
+     - one 8-word record a segment
+   * - result FIFO
+     - clk_qtr write, hclk read
+     - Gray-coded record pointers over the 256x32 memory, 32 records
+   * - AHB slave and register file
+     - hclk
+     - configuration, status and ring reads
+   * - result stream
+     - hclk
+     - drains the FIFO to ``res_data``
+
+Throughput
+----------
+
+The fit sets the throughput. It takes ``FIT_LANES`` samples a clk_qtr cycle, so a segment of 128 samples takes 64 cycles with two lanes and 43 with three. The link carries one 16-bit word a clk_half cycle, so a packet of 136 words takes 68 clk_qtr cycles, and a capture of 256 samples at least 64. One position therefore offers a segment in no less than about 140 clk_qtr cycles, and four positions one in about 35, which keeps the fit busy at any lane count up to three. A bank carries the fit's reads (one in two cycles with two lanes, three in four with three) and the writer's, which need one in two while a packet arrives. Writes wait in a two-word buffer and stop the link while it is full. When the FIFO is full, the formatter stalls, then the fit, the banks fill, the links stop and the positions do not re-arm, so no result is dropped. The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the mean clk_qtr cycles between successive records after the first, and the specification's limit is 64.
+
+Interfaces and budgets
+----------------------
+
+The top's port budgets count from the mean clock arrival at the top's own registers, and a partition's clock pin arrives about 2 ns before its registers. Every top port therefore starts or ends at a top register balanced with the partitions' registers: the sample and trigger registers in the west strip, the hclk registers in the east region, and one top scan register at each end of each partition chain. Every port has the driver sg13g2_buf_4, and every output a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - budget
+   * - west
+     - ``smp*``
+     - clk_smp
+     - input 3.2 ns
+   * - west
+     - ``trig*``
+     - clk_smp
+     - output 2.9 ns
+   * - east
+     - AHB inputs, ``res_ready``
+     - hclk
+     - input 9 ns
+   * - east
+     - AHB outputs, ``res_*``
+     - hclk
+     - output 8 ns
+   * - east, south end
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - test_clk
+     - 40% of the period each way
+
+A partition's configuration registers accept writes only while its arm bit is clear and equals its acknowledge. The partition copies the ``cfg_`` bus once, on the rising edge of its synchronized ``cfg_arm``, and its automatic re-arms reuse that copy, so the bus is stable at every copy. A disarm lets the current capture and packet complete, and the acknowledge falls only after it, so configuration cannot change under a packet in flight.
+
+Inside a partition, clk_smp registers feed clk_half registers and back. The partition is hardened alone with its two clock pins arriving together, but at the top the two clocks separate at the root and travel up to about 2.5 ns apart before the pins. The partition's constraints therefore carry an inter-clock hold uncertainty of the top's share of the crossing skew plus its OCV, so that hold repaired inside the block holds flat.
+
+Clock distribution and budget
+-----------------------------
+
+The divider and clock muxes sit at the clk_smp pin at the west edge, mid-height. A spine runs north and south in the west strip to each partition's clock pins and to the port registers. A branch runs east along the channel between ``u_position1`` and ``u_position2`` to the top's clk_half and clk_qtr logic. Every top register of an acquisition domain sits at that domain's common leaf latency, and only the divider registers are clocked at the root. hclk has its own tree in the east region. In ``shift``, ``test_clk`` reaches the hclk mux through a buffered trunk along the same channel, and the hclk tree is short enough that its registers then arrive with the acquisition registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (slow corner)
+     - budget (ns)
+   * - root to divider and mux outputs
+     - 0.7
+   * - top distribution to partition clock pins and top branches
+     - 1.8
+   * - partition clock pin to registers
+     - 2.0
+   * - total insertion delay, every acquisition clock
+     - 4.5 of the 5.1 limit
+   * - hclk root to registers
+     - 3.5
+   * - test_clk trunk from the west edge to the hclk mux
+     - 1.0
+   * - test_clk to every register in ``shift``
+     - 4.5
+   * - skew within a domain, all levels
+     - 0.45 target, 0.6 limit
+   * - clk_half or clk_qtr against clk_smp at crossing registers, memory clock pins included
+     - 0.45 target, 0.6 limit
+
+Skew and insertion delay are measured flat across the levels, in both modes and at the slow and fast corners, by the project's own script, which also writes the report of clock arrival at every inter-domain register. The kit's memories have fast views at -55 C only, so the fast corner combines -40 C cells with -55 C memories.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place (um, first cut)
+   * - top die
+     - 2,360 wide by 3,070 tall (1.30:1), signals up to TopMetal1, grid on TopMetal2
+   * - west strip
+     - x 0 to 45: port registers, clock root, divider, spine
+   * - partitions
+     - 1,390 by 715 each, x 45 to 1,435, ``u_position0`` at the north, channels of 40 between them
+   * - east region
+     - x 1,475 to the east edge: bank of position P level with partition P, fit between the banks of positions 1 and 2, FIFO, AHB slave and register file at the east edge mid-height
+   * - partition core
+     - the three rings in one row along the north edge, pins facing south, gate voltage, drain voltage and drain current from west to east; correction and trigger in the west third, packer and extraction in the middle, selector and bridges in the east third
+
+The partition is sized at 53% utilization, counting standard cells, taps and memories over the core. The three rings take 3 x 57,521 um2, or 0.173 mm2. The first cut assumes 0.35 mm2 of cells after the tree and repair, so the core is (0.35 + 0.173) / 0.53 = 0.99 mm2, which 1,390 x 715 um gives. Four partitions stacked with three 40 um channels are 4 x 715 + 3 x 40 = 2,980 um tall, which leaves 45 um at each end of a 3,070 um die. The banks are 784.48 um wide, so the east region of 885 um holds them with 100 um to spare.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with their supply pins on TopMetal1. The top joins them from TopMetal2. TopMetal2 alone cannot reach the top's own rows, since its straps run parallel to the Metal1 rails. In its own regions the top therefore has Metal1 rails, vertical TopMetal1 straps and Metal5 straps across the memories' Metal4 supply pins, all joined to horizontal TopMetal2 straps. The static IR-drop limit of 2.5% per rail is shared out as 1.5% inside a partition and 1.0% in the top, since the drops of the two levels add.
+
+Scan
+----
+
+Scan flip-flops replace every register after the floorplan, and chains are stitched by location after the first global placement. Each partition has two chains, each entered and left through a top register, so that the scan ports meet the top's port-register window. The top has four more chains, two of acquisition registers and two of hclk registers, since hclk and the acquisition clocks reach ``test_clk`` through different muxes. A chain that crosses two trees of the same root meets hold by the flow's repair in ``shift``. Clock gates are sg13g2_slgcp_1 with the scan enable on their test input. Scan ports are declared in the RTL with their outputs tied low.
