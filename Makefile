@@ -1,0 +1,165 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= wce_position
+THREADS ?= 8
+
+include tools/tools.mk
+
+BUILD ?= build/$(LEVEL)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
+
+# design
+TOP := $(LEVEL)
+SOURCES ?= $(wildcard rtl/*.sv)
+SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_flow.sdc constraints/$(LEVEL).sdc))
+BLACKBOXES_wce_top := wce_position
+BLACKBOXES ?= $(BLACKBOXES_$(LEVEL))
+CLOCK_PORTS_wce_position := clk_smp clk_half
+CLOCK_PORTS_wce_top := clk_smp hclk test_clk
+CLOCK_PORTS ?= $(CLOCK_PORTS_$(LEVEL))
+SCAN_OUTPUTS := scan_out
+
+# settings by stage
+CORNERS := slow fast
+DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
+PLACE_DENSITY ?= 0.60
+PLACE_TIMING ?= -timing_driven
+CTS_CLUSTER_SIZE := 8
+CTS_BUFFER_DISTANCE := 100
+CTS_MAX_SKEW := 0.15
+SETUP_MARGIN := 0.0
+HOLD_MARGIN := 0.1
+FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+EQUIVALENCE_WALL_S := 3600
+
+# level settings that differ from the above
+-include flow/$(LEVEL)/settings.mk
+
+export LEVEL TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS
+export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
+export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
+export SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+
+.PHONY: synth floorplan place cts route finish views picture ci-flow eqcheck clean-level tool-versions
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+views: $(BUILD)/views/$(LEVEL).lef
+picture: $(BUILD)/$(LEVEL).png
+
+# content stamps: a stage runs again when the sum of its inputs and settings
+# changes, not when a file is only touched
+FORCE:
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/load.tcl
+
+$(eval $(call stamp,synth,$(SOURCES) $(SDC) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(MACRO_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl,$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl,$(THREADS) $(FILL_CELLS)))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC) $(FLOW_COMMON) flow/views.tcl,$(THREADS)))
+PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
+$(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
+
+# synthesis
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	TOP=$(TOP) SOURCES="$(SOURCES)" BLACKBOXES="$(BLACKBOXES)" SDC_DIR=/opt/signoff \
+	LIBS="$(SLOW_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DONT_USE="$(SYNTHESIS_DONT_USE)" \
+	STAGES=$(BUILD)/synth_stages NETLIST=$@ \
+	$(SYNTHESIS_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -40 $(LOGS)/1_synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ $(SLOW_LIBS) > $(REPORTS)/synth_counts.rpt
+	@cat $(REPORTS)/synth_counts.rpt $(REPORTS)/synth_wns.rpt $(REPORTS)/synth_tns.rpt
+
+# layout stages, each from the database of the one before
+define layout_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(1) $(ROUTER_RUN) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -40 $(LOGS)/$(3).log; exit 1; }
+endef
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call layout_stage,NETLIST=$(BUILD)/1_synth.v,flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha
+	$(call layout_stage,INPUT_DB=$(BUILD)/2_floorplan.odb,flow/place.tcl,3_place)
+	@cat $(REPORTS)/3_place_slack.rpt
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call layout_stage,INPUT_DB=$(BUILD)/3_place.odb,flow/cts.tcl,4_cts)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	$(call layout_stage,INPUT_DB=$(BUILD)/4_cts.odb,flow/route.tcl,5_route)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(STAMPS)/finish.sha
+	$(call layout_stage,INPUT_DB=$(BUILD)/5_route.odb,flow/finish.tcl,6_final)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1
+
+# timing views, one corner a session
+$(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views.sha
+	@mkdir -p $(@D)
+	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb VIEW_CORNER=slow CORNERS=slow,flow/views.tcl,7_views_slow)
+	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb VIEW_CORNER=typ CORNERS=typ,flow/views.tcl,7_views_typ)
+	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb VIEW_CORNER=fast CORNERS=fast,flow/views.tcl,7_views_fast)
+
+$(BUILD)/$(LEVEL).png: $(STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$@ \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# the partition through global placement, with the checks that a placed
+# layout must pass
+ci-flow: $(BUILD)/3_place.odb
+	$(call layout_stage,INPUT_DB=$(BUILD)/3_place.odb,flow/check_placed.tcl,ci_checks)
+	@cat $(REPORTS)/ci_checks.rpt
+
+# equivalence of the last netlist of the flow with the RTL, scan outputs removed
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+LAST_NETLIST = $(lastword $(wildcard $(BUILD)/1_synth.v $(BUILD)/3_place.v $(BUILD)/6_final.v))
+eqcheck:
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(REFERENCE_RUN) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
+	  --remove-port $(SCAN_OUTPUTS) -o $(EQUIVALENCE_DIR)/in/reference.v $(SOURCES) > $(LOGS)/eqcheck_reference.log 2>&1
+	python3 scripts/remove_ports.py $(LAST_NETLIST) $(TOP) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
+	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_RUN) $$PWD/job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1 || { tail -40 $(realpath $(LOGS))/eqcheck.log; exit 1; }
+	@tail -5 $(LOGS)/eqcheck.log
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-level:
+	rm -rf $(BUILD)

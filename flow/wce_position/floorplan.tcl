@@ -1,0 +1,89 @@
+# die size
+# The core holds the standard cells and the three rings at 53 % utilization.
+# The cells are counted from the synthesized netlist, each flop at the area of
+# its scan twin, and grown by 18 % for the clock tree and repair. The die keeps
+# the planned width of 1,390 um, so the height follows from the area.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set utilization 0.53
+set growth 1.18
+set die_width 1390.0
+set margin_x 10.08
+set margin_y 11.34
+
+set cell_area 0.0
+set scan_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [$master isBlock] } {
+    set memory_area [expr { $memory_area + $area }]
+    continue
+  }
+  set cell_area [expr { $cell_area + $area }]
+  set twin [$db findMaster [regsub {^sg13g2_dfrbp} [$master getName] sg13g2_sdfrbp]]
+  if { [regexp {^sg13g2_dfrbp} [$master getName]] && $twin ne "NULL" } {
+    set scan_area [expr { $scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area }]
+  }
+}
+set placed_area [expr { ($cell_area + $scan_area) * $growth }]
+set core_area [expr { ($placed_area + $memory_area) / $utilization }]
+
+set site_width 0.48
+set row_height 3.78
+set core_width [expr { floor(($die_width - 2 * $margin_x) / $site_width) * $site_width }]
+set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
+set die_height [expr { $core_height + 2 * $margin_y }]
+set die_width [expr { $core_width + 2 * $margin_x }]
+
+set sizing [open $::env(REPORTS)/die_size.rpt w]
+puts $sizing [format "synthesized cells        %10.0f um2" $cell_area]
+puts $sizing [format "scan twins, added        %10.0f um2" $scan_area]
+puts $sizing [format "after tree and repair    %10.0f um2 (x %.2f)" $placed_area $growth]
+puts $sizing [format "memories                 %10.0f um2" $memory_area]
+puts $sizing [format "core at %.0f %%            %10.0f um2" [expr { $utilization * 100 }] $core_area]
+puts $sizing [format "core                     %10.2f x %.2f um" $core_width $core_height]
+puts $sizing [format "die                      %10.2f x %.2f um" $die_width $die_height]
+close $sizing
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
+source flow/tracks.tcl
+
+# rings in one row along the north edge, west to east in channel order,
+# pins on their south edge facing the logic
+set rings {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x16_c2_bm_bist" } {
+    lappend rings $inst
+  }
+}
+set rings [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $rings]
+if { [llength $rings] != 3 } {
+  error "floorplan: [llength $rings] ring memories, three expected"
+}
+
+set ring_width [expr { double([[[lindex $rings 0] getMaster] getWidth]) / $dbu }]
+set ring_height [expr { double([[[lindex $rings 0] getMaster] getHeight]) / $dbu }]
+set gap [expr { ($core_width - 3 * $ring_width) / 4 }]
+set ring_y [expr { $margin_y + $core_height - $ring_height }]
+set ring_y [expr { floor($ring_y / 0.005) * 0.005 }]
+set index 0
+foreach ring $rings {
+  set ring_x [expr { $margin_x + $gap + $index * ($ring_width + $gap) }]
+  set ring_x [expr { round($ring_x / $site_width) * $site_width }]
+  $ring setOrient R0
+  $ring setLocation [expr { round($ring_x * $dbu) }] [expr { round($ring_y * $dbu) }]
+  $ring setPlacementStatus FIRM
+  puts [format "floorplan: %s at %.3f %.3f R0" [$ring getName] $ring_x $ring_y]
+  incr index
+}
+
+# the channels between the rings take no cells, and a band below them stays
+# free for the pins' wires
+set halo_x [expr { ceil($gap / 2) }]
+set halo_y 12.0
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
