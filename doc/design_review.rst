@@ -123,3 +123,8 @@ Second review
      - serious
      - The address-phase registers and ``hreadyout`` control are reset by ``hresetn`` directly, and a captured access waits until the rest of the host logic has left reset.
      - bench ``host_reset``
+   * - S7
+     - With clk_half and clk_qtr taken from divider register outputs, a simulation without delays changes the divided clocks one step after the clk_smp edge, so clk_half registers sample clk_smp registers after they change and clk_half and clk_qtr race each other. RTL and netlist simulations then disagree with the balanced trees in silicon.
+     - serious
+     - The divider's counter enables two clock gates on clk_smp, and their outputs are the divided clocks. Every divided edge is then a clk_smp edge in simulation and in silicon alike.
+     - every bench run on RTL and on the netlists; divider simulation

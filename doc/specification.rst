@@ -93,18 +93,18 @@ Clocks
      - 1.2 / 0.05
      - shift
 
-The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its clk_half bit toggles on every clk_smp edge, and its clk_qtr bit toggles only on the edges where the clk_half bit rises. From any state, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
+The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its low bit, and the AND of both bits, enable two clock gates (sg13g2_slgcp_1) on clk_smp, whose outputs are clk_half and clk_qtr ahead of their clock muxes. clk_half passes every second clk_smp pulse and clk_qtr every fourth, always one that clk_half also passes. From any count, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The divided clocks are high for half a clk_smp period. A gated clock, rather than a divider register's output, also makes a simulation without delays take the divided edges in the same step as the clk_smp edge, so registers on clk_half and clk_qtr sample clk_smp registers before they change, as the balanced trees do in silicon. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master and the edges of the gated waveform, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
 
-The divider also drives two phase signals: ``half_phase`` on clk_smp, high in the clk_smp cycle that ends on a clk_half rising edge, and ``qtr_phase`` on clk_half, high in the clk_half cycle that ends on a clk_qtr rising edge. They are registered in their domains at the common leaf latency. The divider registers are clocked at the root, so the phase registers capture from a source that launches about 1.8 ns earlier than their own clock. A delay chain sized for hold at the fast corner sits between them, beside the divider.
+The divider also drives two phase signals: ``half_phase`` on clk_smp, high in the clk_smp cycle that ends on a clk_half rising edge, and ``qtr_phase`` on clk_half, high in the clk_half cycle that ends on a clk_qtr rising edge. They are registered in their domains at the common leaf latency. The divider's counter is clocked at the root, so the phase registers capture from a source that launches about 1.8 ns earlier than their own clock. A delay chain sized for hold at the fast corner sits between them, beside the divider.
 
-Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a clock mux at each of the four clock roots selects ``test_clk``, and every flip-flop, the divider's included, shifts. Shift is entered and left with ``test_clk`` parked high. At each change of ``test_mode`` every mux output can then only fall, and the first rising edge after it comes from clk_smp and the divider.
+Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a clock mux at each of the four clock roots selects ``test_clk``, and every flip-flop, the divider's counter included, shifts. Shift is entered and left with ``test_clk`` parked high. At each change of ``test_mode`` every mux output can then only fall, and the first rising edge after it comes from clk_smp and the divider.
 
 Resets
 ------
 
 ``rst_smp_n`` resets the acquisition side (clk_smp, clk_half and clk_qtr logic and the divider), and ``hresetn`` the host side (hclk logic).
 
-``rst_smp_n`` is sampled by clk_smp through a synchronizer, and its assertion is sequenced. The divider stops at the edge after the low level is seen, and the acquisition domains are cleared two clk_smp cycles later. By then the last divided edge, at most 4.5 ns into the tree, has reached every register, so no clk_half or clk_qtr register can capture a half-cleared input. A reset asserted asynchronously would instead let the FIFO's write side see its inputs change within a setup window, and the record pointer, which that reset does not clear, could take a value that was never written. The clear lasts at least 8 clk_smp cycles. The divider takes its reset and restart on a clk_smp edge, so no pulse shorter than the memories' 0.4 ns minimum reaches a clock pin. The domains are released in the order clk_smp, clk_half, clk_qtr, each through a synchronizer in its own domain.
+``rst_smp_n`` is sampled by clk_smp through a synchronizer, and its assertion is sequenced. The divider stops at the edge after the low level is seen, and the acquisition domains are cleared two clk_smp cycles later. By then the last divided edge, at most 4.5 ns into the tree, has reached every register, so no clk_half or clk_qtr register can capture a half-cleared input. A reset asserted asynchronously would instead let the FIFO's write side see its inputs change within a setup window, and the record pointer, which that reset does not clear, could take a value that was never written. The clear lasts at least 8 clk_smp cycles. The divider stops and restarts through its data inputs on a clk_smp edge, and its clock gates pass only whole pulses, so no pulse shorter than the memories' 0.4 ns minimum reaches a clock pin. The domains are released in the order clk_smp, clk_half, clk_qtr, each through a synchronizer in its own domain.
 
 Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-time each through one register in its domain before fanning out. That register is cleared asynchronously by its incoming reset, so assertion reaches every register at once even while clk_half is stopped. Every asynchronous reset net is held inactive by ``test_mode`` after its last register, so no scan cell drives a reset in ``shift``.
 

@@ -15,10 +15,42 @@ module wce_clocks (
   output logic qtr_phase
 );
 
-  logic half_bit;
-  logic qtr_bit;
-  logic qtr_toggle;
-  logic qtr_toggle_seen;
+  logic [1:0] count;
+  logic       half_enable;
+  logic       qtr_enable;
+  logic       half_gated;
+  logic       qtr_gated;
+  logic       qtr_toggle;
+  logic       qtr_toggle_seen;
+
+  // divider
+  // Stopped and cleared through its data inputs only. The divided clocks are
+  // clk_smp behind clock gates, so every divided edge is a clk_smp edge from
+  // any count, and no reset can shorten a pulse at a memory clock pin.
+  always_ff @(posedge clk_smp) begin
+    if (divider_run) begin
+      count <= count + 2'd1;
+    end else begin
+      count <= 2'd0;
+    end
+  end
+
+  assign half_enable = count[0];
+  assign qtr_enable = count[0] & count[1];
+
+  wce_clock_gate u_half_gate (
+    .clk       (clk_smp_in),
+    .enable    (half_enable),
+    .scan_en   (1'b0),
+    .gated_clk (half_gated)
+  );
+
+  wce_clock_gate u_qtr_gate (
+    .clk       (clk_smp_in),
+    .enable    (qtr_enable),
+    .scan_en   (1'b0),
+    .gated_clk (qtr_gated)
+  );
 
   // clock roots
   wce_clock_mux u_smp_mux (
@@ -29,14 +61,14 @@ module wce_clocks (
   );
 
   wce_clock_mux u_half_mux (
-    .func_clk  (half_bit),
+    .func_clk  (half_gated),
     .test_clk  (test_clk),
     .test_mode (test_mode),
     .clk       (clk_half)
   );
 
   wce_clock_mux u_qtr_mux (
-    .func_clk  (qtr_bit),
+    .func_clk  (qtr_gated),
     .test_clk  (test_clk),
     .test_mode (test_mode),
     .clk       (clk_qtr)
@@ -49,23 +81,12 @@ module wce_clocks (
     .clk       (hclk)
   );
 
-  // divider
-  // Stopped and cleared through its data inputs only, so that no reset
-  // shortens a pulse at the memories' clock pins. The qtr bit toggles only
-  // where the half bit rises, which keeps the two in step from any state.
-  always_ff @(posedge clk_smp) begin
-    half_bit <= divider_run & ~half_bit;
-    qtr_bit <= divider_run & (qtr_bit ^ ~half_bit);
-  end
-
-  // half phase
-  // Reset to 1, its value while the divider is stopped, since the first
-  // divided edge after a reset comes one clk_smp cycle after the release.
+  // half phase, at the leaf latency
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      half_phase <= 1'b1;
+      half_phase <= 1'b0;
     end else begin
-      half_phase <= ~(divider_run & ~half_bit);
+      half_phase <= divider_run & ~count[0];
     end
   end
 
