@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+set margin_x 10.08
+set margin_y 11.34
+
+proc microns { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# die size
+# the partitions stand in one column between the west strip and the east
+# region, so the height of their view sets the height of the die
+set position [$db findMaster wce_position]
+set position_width [microns [$position getWidth]]
+set position_height [microns [$position getHeight]]
+set west_strip 45.0
+set channel 40.0
+set east_width 885.0
+set end_space 45.0
+
+set position_x [expr { $margin_x + round(($west_strip - $margin_x) / $site_width) * $site_width }]
+set position_pitch [expr { ceil(($position_height + $channel) / $row_height) * $row_height }]
+set position_y [expr { $margin_y + round(($end_space - $margin_y) / $row_height) * $row_height }]
+set east_x [expr { $position_x + $position_width + $channel }]
+
+set die_width [expr { $east_x + $east_width }]
+set die_height [expr { $position_y + 3 * $position_pitch + $position_height + $end_space }]
+set core_width [expr { floor(($die_width - 2 * $margin_x) / $site_width) * $site_width }]
+set core_height [expr { floor(($die_height - 2 * $margin_y) / $row_height) * $row_height }]
+set die_width [expr { $core_width + 2 * $margin_x }]
+set die_height [expr { $core_height + 2 * $margin_y }]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
+source flow/tracks.tcl
+
+# partitions, position 0 at the north
+for { set index 0 } { $index < 4 } { incr index } {
+  set y [expr { $position_y + (3 - $index) * $position_pitch }]
+  place_macro -macro_name u_position$index -location [list $position_x $y] -orientation R0 -exact
+}
+
+# segment banks level with their partitions
+# the pins face the fit, which lies between the banks of positions 1 and 2
+set bank [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set bank_width [microns [$bank getWidth]]
+set bank_height [microns [$bank getHeight]]
+set bank_x [expr { $margin_x + round(($east_x + ($east_width - $bank_width) / 2 - $margin_x) / $site_width) * $site_width }]
+for { set index 0 } { $index < 4 } { incr index } {
+  set y [expr { $position_y + (3 - $index) * $position_pitch }]
+  if { $index < 2 } {
+    set y [expr { floor(($y + $position_height - $bank_height) / 0.005) * 0.005 }]
+    set orientation R0
+  } else {
+    set orientation MX
+  }
+  place_macro -macro_name u_bank$index.u_mem -location [list $bank_x $y] -orientation $orientation -exact
+}
+
+# result memory
+# it sits above mid-height with its pins facing south, where the formatter,
+# the stream and the host logic lie at the east edge
+set fifo [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set fifo_width [microns [$fifo getWidth]]
+set fifo_x [expr { $margin_x + round(($east_x + ($east_width - $fifo_width) / 2 - $margin_x) / $site_width) * $site_width }]
+set fifo_y [expr { floor(($die_height / 2 + 60.0) / 0.005) * 0.005 }]
+place_macro -macro_name u_result_ram.u_mem -location [list $fifo_x $fifo_y] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lassign [$inst getLocation] x y
+    puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] [microns $x] [microns $y] [$inst getOrient]]
+  }
+}
+
+# rows stay clear of every block by a halo, and the channels between the
+# partitions keep a few rows for the clock branch and the test_clk trunk
+cut_rows -halo_width_x 5.0 -halo_width_y 10.0
