@@ -1,0 +1,105 @@
+include = "signoff/wce_position.limits.toml"
+design = "designs/wce_position.json"
+
+# the second clock of each pair is divided from, or passed beside, the first at the top's root
+related_clocks = [["clk_smp", "clk_half"], ["test_clk", "test_clk_half"]]
+
+[files]
+synth = "build/wce_position/1_synth.v"
+def = "build/wce_position/6_final.def"
+gds = "build/wce_position/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wce_position_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wce_position_shift.sdc"]
+
+# test_clk as it reaches the clk_half pin in shift
+[[timing.clock]]
+name = ["test_clk_half"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the registers after the floorplan, and the chains are stitched after placement to ports that the RTL ties low"
+
+# port budgets, from the mean clock arrival at this block's registers
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# in shift every port, scan or not, at 40% of the test_clk period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["smp_data*", "smp_valid", "half_phase"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["trig"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rst_smp_n", "rst_half_n", "seg_ready"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["seg_valid", "seg_data*", "seg_last", "sts_*", "rd_ack", "rd_err", "rd_data*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.85]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.85]
+
+# host side, from hclk registers in the top
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_arm"]
+modes = ["func"]
+reason = "arm level from the top's hclk register, into the two-stage synchronizer u_config.u_arm_sync on clk_smp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_offset", "cfg_gain", "cfg_final", "cfg_level", "cfg_slope", "cfg_trig_ch", "cfg_trig_fall", "cfg_pre", "cfg_lead", "cfg_energy_len", "cfg_seg_ch", "cfg_seg_offset"]
+modes = ["func"]
+reason = "configuration held by the top while the arm is set, copied only on the rising edge of the synchronized arm"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rd_req"]
+modes = ["func"]
+reason = "ring read request level from the top's hclk register, into the two-stage synchronizer u_bridge.u_req_sync on clk_half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rd_addr"]
+modes = ["func"]
+reason = "ring address set before the request and taken only once the synchronized request is seen"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,124 @@
+include = "signoff/wce_top.limits.toml"
+design = "designs/wce_top.json"
+
+# an early run may point this at views of a placed partition
+[vars]
+position_libs = "build/wce_position/views"
+
+[files]
+synth = "build/wce_top/1_synth.v"
+def = "build/wce_top/6_final.def"
+gds = "build/wce_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wce_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "wce_position"
+lef = "build/wce_position/views/wce_position.lef"
+gds = "build/wce_position/6_final.gds"
+lib = { slow_1p08V_125C = "$position_libs/wce_position_slow_1p08V_125C.lib", typ_1p20V_25C = "$position_libs/wce_position_typ_1p20V_25C.lib", fast_1p32V_m40C = "$position_libs/wce_position_fast_1p32V_m40C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the registers after the floorplan, and the chains are stitched after placement to ports that the RTL ties low"
+
+# resets
+[[timing.port]]
+name = ["rst_smp_n"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+# scan ports
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.85]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.85]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# result FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+modes = ["func"]
+reason = "Gray-coded record pointers between the clk_qtr write side and the hclk read side, one two-stage synchronizer a bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_resets.u_fifo_write_sync.stage1", "u_resets.u_fifo_write_sync.stage2"]
+modes = ["func"]
+reason = "the host reset clears the FIFO write side through its own clk_qtr reset synchronizer"
+
+# acquisition reset seen by the host
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_qtr_sync.stage2"]
+modes = ["func"]
+reason = "the last acquisition reset stage clears the hclk synchronizer that gives the host view of the acquisition reset"
+
+# partitions to the host side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_position*.sts_ack", "u_position*.sts_busy", "u_position*.sts_count"]
+modes = ["func"]
+reason = "arm acknowledge and busy levels and the Gray-coded packet count from each partition's clk_half registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_position*.rd_ack"]
+modes = ["func"]
+reason = "ring read acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_position*.rd_err", "u_position*.rd_data"]
+modes = ["func"]
+reason = "the ring reply is held stable from before rd_ack rises until rd_req falls, and taken only once the acknowledge is synchronized"
+
+# host side to the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_regs.arm", "u_ring.rd_req"]
+modes = ["func"]
+reason = "arm and ring request levels into the partition's own two-stage synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.cfg_offset", "u_regs.cfg_gain", "u_regs.cfg_final", "u_regs.cfg_level", "u_regs.cfg_slope", "u_regs.cfg_trig_ch", "u_regs.cfg_trig_fall", "u_regs.cfg_pre", "u_regs.cfg_lead", "u_regs.cfg_energy_len", "u_regs.cfg_seg_ch", "u_regs.cfg_seg_offset", "u_regs.ring_addr"]
+modes = ["func"]
+reason = "configuration and ring address held while the arm or request is set, and taken inside the partition only after its synchronizer, as the partition's own sign-off checks"
+
+[power]
+workload = "test=workload"
