@@ -12,6 +12,12 @@ SYNTHESIS_RUN = $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
 # router
 ROUTER_RUN = $(ROUTER_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# laypnr's tree builder spends skew on timing unless a limit bounds it
+CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# repair on extracted wires after detailed routing, a command of laypnr's own
+ROUTED_REPAIR := tools/routed_repair.tcl
+
 # equivalence
 REFERENCE_RUN = $(SYNTHESIS_TOOL) ref --threads $(THREADS)
 EQUIVALENCE_RUN = $(EQUIVALENCE_TOOL) --config
