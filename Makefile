@@ -16,6 +16,10 @@ STAMPS := $(BUILD)/stamps
 empty :=
 space := $(empty) $(empty)
 comma := ,
+define newline
+
+
+endef
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -32,8 +36,11 @@ MACRO_GDS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 
 # design
 TOP := $(LEVEL)
-SOURCES ?= $(wildcard rtl/*.sv)
+DESIGN := designs/$(LEVEL).json
+SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_flow.sdc constraints/$(LEVEL).sdc))
+HOLD_MODE_SDCS ?= $(wildcard constraints/$(LEVEL)_shift.sdc)
+SDC_FILES := $(SDC) $(shell sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $(SDC))
 BLACKBOXES_wce_top := wce_position
 BLACKBOXES ?= $(BLACKBOXES_$(LEVEL))
 CLOCK_PORTS_wce_position := clk_smp clk_half
@@ -60,7 +67,7 @@ EQUIVALENCE_WALL_S := 3600
 export LEVEL TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS
 export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
 export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
-export SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR
 
 .PHONY: synth floorplan place cts route finish views picture ci-flow eqcheck clean-level tool-versions
 synth: $(BUILD)/1_synth.v
@@ -83,14 +90,15 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FLOW_COMMON := flow/load.tcl
+SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.tcl)
 
-$(eval $(call stamp,synth,$(SOURCES) $(SDC) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(MACRO_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
-$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl,$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl,$(THREADS) $(FILL_CELLS)))
-$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
-$(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC) $(FLOW_COMMON) flow/views.tcl,$(THREADS)))
+$(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(MACRO_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl,$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR),$(THREADS) $(FILL_CELLS)))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl flow/view_sdc.py,$(THREADS)))
 PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
 $(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
 
@@ -119,21 +127,26 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call layout_stage,INPUT_DB=$(BUILD)/3_place.odb,flow/cts.tcl,4_cts)
+	$(foreach sdc,$(HOLD_MODE_SDCS),$(call layout_stage,INPUT_DB=$@ OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 SDC=$(sdc),flow/hold_modes.tcl,4_cts_$(basename $(notdir $(sdc))))$(newline))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
-	$(call layout_stage,INPUT_DB=$(BUILD)/4_cts.odb,flow/route.tcl,5_route)
+	$(call layout_stage,INPUT_DB=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1,flow/route.tcl,5_route)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha
-	$(call layout_stage,INPUT_DB=$(BUILD)/5_route.odb,flow/finish.tcl,6_final)
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1
+	$(call layout_stage,INPUT_DB=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1 || { tail -20 $(LOGS)/6_merge_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_merge_gds.log
 
-# timing views, one corner a session
+# timing views, one corner a session, from constraints without driving cells
+VIEW_SDC := $(BUILD)/views/$(LEVEL)_views.sdc
 $(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views.sha
 	@mkdir -p $(@D)
-	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb VIEW_CORNER=slow CORNERS=slow,flow/views.tcl,7_views_slow)
-	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb VIEW_CORNER=typ CORNERS=typ,flow/views.tcl,7_views_typ)
-	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb VIEW_CORNER=fast CORNERS=fast,flow/views.tcl,7_views_fast)
+	python3 flow/view_sdc.py $(SDC) > $(VIEW_SDC)
+	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 SDC=$(VIEW_SDC) VIEW_CORNER=fast VIEW_NAME=fast_1p32V_m40C CORNERS=fast,flow/views.tcl,7_views_fast)
+	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 SDC=$(VIEW_SDC) VIEW_CORNER=typ VIEW_NAME=typ_1p20V_25C CORNERS=typ,flow/views.tcl,7_views_typ)
+	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 SDC=$(VIEW_SDC) VIEW_CORNER=slow VIEW_NAME=slow_1p08V_125C CORNERS=slow,flow/views.tcl,7_views_slow)
 
 $(BUILD)/$(LEVEL).png: $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$@ \
@@ -146,17 +159,18 @@ ci-flow: $(BUILD)/3_place.odb
 	@cat $(REPORTS)/ci_checks.rpt
 
 # equivalence of the last netlist of the flow with the RTL, scan outputs removed
-EQUIVALENCE_DIR := $(BUILD)/equivalence
-LAST_NETLIST = $(lastword $(wildcard $(BUILD)/1_synth.v $(BUILD)/3_place.v $(BUILD)/6_final.v))
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
+EQUIVALENCE_LOG ?= $(LOGS)/eqcheck.log
+EQUIVALENCE_NETLIST ?= $(lastword $(wildcard $(BUILD)/1_synth.v $(BUILD)/3_place.v $(BUILD)/6_final.v))
 eqcheck:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE_RUN) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
 	  --remove-port $(SCAN_OUTPUTS) -o $(EQUIVALENCE_DIR)/in/reference.v $(SOURCES) > $(LOGS)/eqcheck_reference.log 2>&1
-	python3 scripts/remove_ports.py $(LAST_NETLIST) $(TOP) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/netlist.v
+	python3 scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(TOP) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
 	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_RUN) $$PWD/job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1 || { tail -40 $(realpath $(LOGS))/eqcheck.log; exit 1; }
-	@tail -5 $(LOGS)/eqcheck.log
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE_RUN) $$PWD/job.yaml > $(abspath $(EQUIVALENCE_LOG)) 2>&1 || { tail -40 $(abspath $(EQUIVALENCE_LOG)); exit 1; }
+	@tail -5 $(EQUIVALENCE_LOG)
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -19,9 +19,16 @@ if { [info exists ::env(INPUT_DB)] } {
 }
 
 # what reading the constraints reports is kept for the checks
+# Behind the clock tree, port budgets count from the mean register arrival.
+if { [info exists ::env(CLOCK_TREE_BUILT)] } {
+  set ::clock_tree_built 1
+}
 sta::redirect_string_begin
 read_sdc $::env(SDC)
 set ::sdc_messages [sta::redirect_string_end]
 puts -nonewline $::sdc_messages
+if { [info exists ::clock_tree_built] } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)

@@ -5,4 +5,5 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 1.0 $::env(IMAGE)
+# cells, clock nets and supplies, without signal wires and fill
+save_image -width 1200 -display_option {Nets/Signal false} -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)

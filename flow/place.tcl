@@ -2,9 +2,30 @@ source flow/load.tcl
 source flow/report_cells.tcl
 set_routing_layers -signal Metal2-Metal5
 
-# first placement, then the chains by location, then placement again with them
-global_placement -density $::env(PLACE_DENSITY) {*}$::env(PLACE_TIMING)
-source flow/scan_stitch.tcl
+# first placement, then the chains, port buffers and buffer trees by location,
+# then placement again with them
+# Synthesis buffers make way for those of placement. The first placement runs
+# without timing, since the enable and reset nets are not buffered yet and
+# would draw thousands of registers to their drivers. The ports get their
+# buffers once the chains have reached the scan ports.
+remove_buffers
+global_placement -density $::env(PLACE_DENSITY)
+source $::env(SCAN_STITCH)
+buffer_ports
+source flow/buffer_trees.tcl
+
+# the nets between ports and their buffers stay, so that no repair takes a
+# port buffer out again
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if { [llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]] } {
+    $net setDoNotTouch true
+  }
+}
 global_placement -incremental -density $::env(PLACE_DENSITY) {*}$::env(PLACE_TIMING)
 
 estimate_parasitics -placement

@@ -1,14 +1,16 @@
 # die size
-# The core holds the standard cells and the three rings at 53 % utilization.
-# The cells are counted from the synthesized netlist, each flop at the area of
-# its scan twin, and grown by 18 % for the clock tree and repair. The die keeps
-# the planned width of 1,390 um, so the height follows from the area.
+# The die is 780 um high, so that four partitions stacked with 40 um channels
+# and 45 um edges give a top of 3,330 um by about 45 + W + 40 + 885 um, near
+# 1.3:1. The core holds the cells and the three rings at 53 % utilization, and
+# its width W follows from that area. The cells are counted from the
+# synthesized netlist, each flop at the area of its scan twin, and grown by
+# 18 % for the clock tree and repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set utilization 0.53
 set growth 1.18
-set die_width 1390.0
+set die_height 780.0
 set margin_x 10.08
 set margin_y 11.34
 
@@ -33,24 +35,28 @@ set core_area [expr { ($placed_area + $memory_area) / $utilization }]
 
 set site_width 0.48
 set row_height 3.78
-set core_width [expr { floor(($die_width - 2 * $margin_x) / $site_width) * $site_width }]
-set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
-set die_height [expr { $core_height + 2 * $margin_y }]
+set core_height [expr { floor(($die_height - 2 * $margin_y) / $row_height) * $row_height }]
+set core_width [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
+
+# the die can come out a little wider than asked, so the report reads the
+# die and core back
+set die [$block getDieArea]
+set core [$block getCoreArea]
 set sizing [open $::env(REPORTS)/die_size.rpt w]
 puts $sizing [format "synthesized cells        %10.0f um2" $cell_area]
 puts $sizing [format "scan twins, added        %10.0f um2" $scan_area]
 puts $sizing [format "after tree and repair    %10.0f um2 (x %.2f)" $placed_area $growth]
 puts $sizing [format "memories                 %10.0f um2" $memory_area]
 puts $sizing [format "core at %.0f %%            %10.0f um2" [expr { $utilization * 100 }] $core_area]
-puts $sizing [format "core                     %10.2f x %.2f um" $core_width $core_height]
-puts $sizing [format "die                      %10.2f x %.2f um" $die_width $die_height]
+puts $sizing [format "core                     %10.2f x %.2f um" [expr { double([$core dx]) / $dbu }] [expr { double([$core dy]) / $dbu }]]
+puts $sizing [format "die                      %10.2f x %.2f um" [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }]]
 close $sizing
 
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
 source flow/tracks.tcl
 
 # rings in one row along the north edge, west to east in channel order,
