@@ -25,23 +25,32 @@ LOG_ITERATIONS = 16
 LOG_FRACTION = 24
 
 
-def _cordic_gain_inverse():
+# rounded from double precision as table_values() shows
+ANGLE_TABLE = (
+    2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430,
+    5215, 2608, 1304, 652, 326, 163, 81, 41, 20,
+)
+LOG_TABLE = (
+    6802576, 3743728, 1976071, 1017112, 516263, 260117, 130563, 65408,
+    32736, 16376, 8190, 4096, 2048, 1024, 512, 256,
+)
+LOG_TWO = 11629080
+GAIN_INVERSE = 10188014
+
+
+def table_values():
+    """The constants as computed in double precision, for comparison with the literals."""
     gain = 1.0
     for i in range(CORDIC_ITERATIONS):
         gain *= math.sqrt(1.0 + 2.0 ** (-2 * i))
-    return round((1 << RADIUS_FRACTION) / gain)
-
-
-ANGLE_TABLE = tuple(
-    round(math.atan(2.0 ** -i) / (2.0 * math.pi) * (1 << ANGLE_FRACTION))
-    for i in range(CORDIC_ITERATIONS)
-)
-LOG_TABLE = tuple(
-    round(math.log1p(2.0 ** -k) * (1 << LOG_FRACTION))
-    for k in range(1, LOG_ITERATIONS + 1)
-)
-LOG_TWO = round(math.log(2.0) * (1 << LOG_FRACTION))
-GAIN_INVERSE = _cordic_gain_inverse()
+    return dict(
+        ANGLE_TABLE=tuple(round(math.atan(2.0 ** -i) / (2.0 * math.pi) * (1 << ANGLE_FRACTION))
+                          for i in range(CORDIC_ITERATIONS)),
+        LOG_TABLE=tuple(round(math.log1p(2.0 ** -k) * (1 << LOG_FRACTION))
+                        for k in range(1, LOG_ITERATIONS + 1)),
+        LOG_TWO=round(math.log(2.0) * (1 << LOG_FRACTION)),
+        GAIN_INVERSE=round((1 << RADIUS_FRACTION) / gain),
+    )
 
 
 def to_signed16(value):
@@ -106,11 +115,10 @@ def _negative_log(radius):
         return 0
     total = 0
     value = radius
+    # below a quarter the result saturates on its own
     if value < (one >> 1):
         value <<= 1
         total = LOG_TWO
-    if value < (one >> 1):
-        return None
     for k in range(1, LOG_ITERATIONS + 1):
         trial = value + (value >> k)
         if trial < one:
@@ -213,10 +221,7 @@ def fit_trace(samples):
     result["freq"] = _saturate((angle + 128) >> 8, 0, 0xFFFF)
     log_value = _negative_log(radius_fine)
     t.update(log_value=log_value)
-    if log_value is None:
-        result["decay"] = 0xFFFF
-    else:
-        result["decay"] = _saturate((log_value + 128) >> 8, 0, 0xFFFF)
+    result["decay"] = _saturate((log_value + 128) >> 8, 0, 0xFFFF)
     t.update(result)
     return t
 
