@@ -44,3 +44,7 @@ report_json: 'report.json'
 log_file: 'equivalence.log'
 endef
 export EQUIVALENCE_JOB
+
+# simulator, four states from X, kit cell models without their timing
+SIMULATOR_TOOL := poppy
+SIMULATION_RUN = $(SIMULATOR_TOOL) sim --threads 4 --seed 1 -nospecify
