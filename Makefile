@@ -53,6 +53,7 @@ CORNERS := slow fast
 DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
 PLACE_DENSITY ?= 0.60
 PLACE_TIMING ?= -timing_driven
+ROUTING_LAYERS ?= Metal2-Metal5
 CTS_CLUSTER_SIZE := 8
 CTS_BUFFER_DISTANCE := 100
 CTS_MAX_SKEW := 0.15
@@ -67,7 +68,7 @@ EQUIVALENCE_WALL_S := 3600
 export LEVEL TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS
 export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
 export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
-export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR
+export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR ROUTING_LAYERS
 
 .PHONY: synth floorplan place cts route finish views picture ci-flow eqcheck clean-level tool-versions
 synth: $(BUILD)/1_synth.v
@@ -94,9 +95,9 @@ SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.t
 
 $(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(MACRO_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
-$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl,$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR),$(THREADS) $(FILL_CELLS)))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS)))
 $(eval $(call stamp,finish,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl flow/view_sdc.py,$(THREADS)))
 PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
@@ -177,3 +178,29 @@ tool-versions:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# the project's own checks
+.PHONY: check-floorplan divider-sim reset-xcheck scan-shift check-bad-inputs
+check-floorplan: $(BUILD)/3_place.odb
+	@mkdir -p $(LOGS)
+	INPUT_DB=$(BUILD)/3_place.odb SCAN_REPORT=$(REPORTS)/scan_chains.rpt $(if $(wildcard $(BUILD)/6_final.def),ROUTED_DEF=$(BUILD)/6_final.def) \
+	  timeout 300 $(ROUTER_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \
+	  { tail -40 $(LOGS)/check_floorplan.log; grep -q '^check_floorplan:' $(LOGS)/check_floorplan.log || echo "check_floorplan: FAIL (no verdict, see $(LOGS)/check_floorplan.log)"; exit 1; }
+	@sed -n '/^layout/,$$p' $(LOGS)/check_floorplan.log
+
+divider-sim:
+	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/divider_sim
+
+reset-xcheck:
+	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/reset_xcheck
+
+SCAN_NETLIST ?= $(lastword $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v))
+SCAN_BLOCKS_wce_top := build/wce_position/6_final.v
+scan-shift:
+	scripts/scan_shift $(LEVEL) $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
+
+check-bad-inputs:
+	tests/scripts/floorplan_bad_inputs.sh
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/divider_bad_input.sh
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/reset_bad_input.sh
+	tests/scripts/scan_bad_inputs.sh

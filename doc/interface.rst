@@ -425,4 +425,4 @@ Both resets are active low.
 Scan
 ----
 
-Shift is entered with ``test_clk`` parked high: ``test_mode`` rises, then ``scan_en``. Each rising edge of ``test_clk`` shifts the chains by one. Shift is left with ``test_clk`` high again: ``scan_en`` falls, then ``test_mode``. At each change of ``test_mode`` the clock mux outputs can only fall, so the first rising edge after it comes from clk_smp and the divider, and clk_half and clk_qtr rise only with clk_smp from any divider state. After shift both resets are applied before functional use.
+Shift is entered with ``test_clk`` parked high: ``test_mode`` rises, then ``scan_en``. A divided clock whose gate is closed rises at that change, so register and memory contents are undefined after shift. Each rising edge of ``test_clk`` shifts the chains by one. Shift is left with ``test_clk`` high again and while ``clk_smp`` is high: ``scan_en`` falls, then ``test_mode``. At that change every clock mux output can only fall, and the next rising edge comes from ``clk_smp`` at least half a clk_smp period later, so clk_half and clk_qtr rise only with clk_smp from any divider state. A change of ``test_mode`` while ``clk_smp`` is low can leave a low pulse shorter than the registers' minimum. After shift both resets are applied before functional use.

@@ -97,7 +97,7 @@ The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The 
 
 The divider also drives two phase signals: ``half_phase`` on clk_smp, high in the clk_smp cycle that ends on a clk_half rising edge, and ``qtr_phase`` on clk_half, high in the clk_half cycle that ends on a clk_qtr rising edge. They are registered in their domains at the common leaf latency. The divider's counter is clocked at the root, so the phase registers capture from a source that launches about 1.8 ns earlier than their own clock. A delay chain sized for hold at the fast corner sits between them, beside the divider.
 
-Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a clock mux at each of the four clock roots selects ``test_clk``, and every flip-flop, the divider's counter included, shifts. Shift is entered and left with ``test_clk`` parked high. At each change of ``test_mode`` every mux output can then only fall, and the first rising edge after it comes from clk_smp and the divider.
+Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a clock mux at each of the four clock roots selects ``test_clk``, and every flip-flop, the divider's counter included, shifts. Shift is entered and left with ``test_clk`` parked high, and left while clk_smp is high. At that change every mux output can only fall, and the first rising edge after it comes from clk_smp and the divider.
 
 Resets
 ------

@@ -20,7 +20,7 @@ module wce_reset_control (
   logic stopping;
   logic clear_wait;
   logic clearing;
-  logic [6:0] clear_age;
+  logic [3:0] clear_age;
   logic release_clear;
   logic clear_n;
 
@@ -41,11 +41,18 @@ module wce_reset_control (
   assign release_clear = clearing & request_n & (&clear_age);
   assign divider_run = request_n & ~stopping;
 
+  // The clear outlasts the request by four cycles. The age restarts while the
+  // request is held, so it is known from the first cycles of a reset even in a
+  // simulation that starts from unknown values.
   always_ff @(posedge clk_smp) begin
     stopping <= ~request_n | (stopping & ~release_clear);
     clear_wait <= stopping & ~release_clear;
     clearing <= (clear_wait | clearing) & ~release_clear;
-    clear_age <= {clear_age[5:0], 1'b1} & {7{clearing}};
+    if (request_n) begin
+      clear_age <= {clear_age[2:0], 1'b1} & {4{clearing}};
+    end else begin
+      clear_age <= 4'd0;
+    end
   end
 
   // release order clk_smp, clk_half, clk_qtr
