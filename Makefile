@@ -70,7 +70,7 @@ export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
 export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR ROUTING_LAYERS
 
-.PHONY: synth floorplan place cts route finish views picture ci-flow eqcheck clean-level tool-versions
+.PHONY: synth floorplan place cts route finish views picture ci-flow equivalence clean-level tool-versions
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
@@ -161,12 +161,11 @@ ci-flow: $(BUILD)/3_place.odb
 
 # equivalence of the last netlist of the flow with the RTL, scan outputs removed
 EQUIVALENCE_DIR ?= $(BUILD)/equivalence
-EQUIVALENCE_LOG ?= $(LOGS)/eqcheck.log
+EQUIVALENCE_LOG ?= $(LOGS)/equivalence.log
 EQUIVALENCE_NETLIST ?= $(lastword $(wildcard $(BUILD)/1_synth.v $(BUILD)/3_place.v $(BUILD)/6_final.v))
-eqcheck:
+equivalence:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(REFERENCE_RUN) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
-	  --remove-port $(SCAN_OUTPUTS) -o $(EQUIVALENCE_DIR)/in/reference.v $(SOURCES) > $(LOGS)/eqcheck_reference.log 2>&1
+	$(call REFERENCE_RUN,$(EQUIVALENCE_DIR)/in/reference.v) > $(LOGS)/equivalence_reference.log 2>&1
 	python3 scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(TOP) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
 	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
