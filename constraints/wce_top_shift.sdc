@@ -18,3 +18,9 @@ set_input_delay {*}$test_clock -max 16.0 $data_inputs
 set_input_delay {*}$test_clock -min 0.0 $data_inputs
 set_output_delay {*}$test_clock -max 16.0 [all_outputs]
 set_output_delay {*}$test_clock -min 0.0 [all_outputs]
+
+# clk_smp in shift
+# It still clocks the divider's two clock gates, whose outputs the root muxes
+# do not pass in shift, so it is held to the same budget as a data input.
+set_input_delay {*}$test_clock -max 16.0 [get_ports clk_smp]
+set_input_delay {*}$test_clock -min 0.0 [get_ports clk_smp]

@@ -82,7 +82,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=falling_gaps +seed=2",
+      "+test=ramp +seed=3",
+      "+test=clamp +seed=4",
+      "+test=ahb +seed=5",
+      "+test=ring_race +seed=6",
+      "+test=disarm +seed=7",
+      "+test=smp_reset +seed=8",
+      "+test=host_reset +seed=9",
+      "+test=both_resets +seed=10 +verilator+rand+reset+2",
+      "+test=saturation +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

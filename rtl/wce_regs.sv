@@ -50,17 +50,21 @@ module wce_regs (
   logic [31:0]     position_data;
 
   // status from the partitions
+  // status synchronizers
+  // Not cleared by hresetn. A cleared copy of sts_ack would read 0 for two
+  // cycles after the reset while a position still acknowledges an arm, and
+  // the first access after the reset would be judged against it.
   for (genvar p = 0; p < 4; p++) begin : g_status
     wce_sync u_ack_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (sts_ack[p]),
       .q     (ack[p])
     );
 
     wce_sync u_busy_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (sts_busy[p]),
       .q     (busy[p])
     );
@@ -68,7 +72,7 @@ module wce_regs (
     for (genvar i = 0; i < 4; i++) begin : g_count
       wce_sync u_count_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (sts_count[p][i]),
         .q     (count_gray[p][i])
       );

@@ -17,10 +17,12 @@ module wce_ring_host (
   logic       requested;
   logic [1:0] target;
 
+  // not cleared by hresetn, so that no request starts while a position
+  // still holds the acknowledge of one from before the reset
   for (genvar p = 0; p < 4; p++) begin : g_ack_sync
     wce_sync u_ack_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (rd_ack[p]),
       .q     (ack_seen[p])
     );
