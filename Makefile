@@ -59,6 +59,7 @@ CTS_BUFFER_DISTANCE := 100
 CTS_MAX_SKEW := 0.15
 SETUP_MARGIN := 0.0
 HOLD_MARGIN := 0.1
+GLOBAL_ROUTE_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 EQUIVALENCE_WALL_S := 3600
 
@@ -69,6 +70,7 @@ export LEVEL TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS
 export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
 export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR ROUTING_LAYERS
+export GLOBAL_ROUTE_ADJUSTMENTS
 
 .PHONY: synth floorplan place cts route finish views picture ci-flow equivalence clean-level tool-versions
 synth: $(BUILD)/1_synth.v
@@ -97,7 +99,7 @@ $(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) 
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS) $(GLOBAL_ROUTE_ADJUSTMENTS)))
 $(eval $(call stamp,finish,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl flow/view_sdc.py,$(THREADS)))
 PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
@@ -203,3 +205,18 @@ check-bad-inputs:
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/divider_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/reset_bad_input.sh
 	tests/scripts/scan_bad_inputs.sh
+
+# continuous integration: function at both levels, the partition through
+# global placement with its checks and equivalence, and the early constraint
+# runs of both levels
+CI_OUT := build/ci
+.PHONY: ci
+ci:
+	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_function
+	signoff run signoff/wce_position.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_position_function
+	$(MAKE) LEVEL=wce_position ci-flow check-floorplan
+	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/3_place.v
+	signoff run signoff/wce_position.toml --early build/wce_position/3_place.def -j $(THREADS) --out $(CI_OUT)/wce_position_early
+	$(MAKE) LEVEL=wce_top synth
+	signoff run signoff/wce_top.toml --early build/wce_top/1_synth.v -D position_libs=$(CI_OUT)/no_views -j $(THREADS) --out $(CI_OUT)/wce_top_early
