@@ -2,9 +2,9 @@ import re
 import sys
 
 # The partition's timing views are written from the flow constraints without
-# their driving cells, which the top's own constraints give again. Files that
-# the constraints source from the repository are read in place of the source
-# line.
+# their driving cells, uncertainty and derates, which the top's own constraints
+# apply again to every arc of the view. Files that the constraints source from
+# the repository are read in place of the source line.
 
 
 def flatten(path, out):
@@ -12,7 +12,7 @@ def flatten(path, out):
         source = re.match(r"\s*source\s+(constraints/\S+)\s*$", line)
         if source:
             flatten(source.group(1), out)
-        elif re.match(r"\s*set_driving_cell\b", line):
+        elif re.match(r"\s*(set_driving_cell|set_clock_uncertainty|set_timing_derate)\b", line):
             continue
         else:
             out.write(line)
