@@ -1,11 +1,15 @@
 source flow/load.tcl
 source flow/report_cells.tcl
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 estimate_parasitics -placement
 
-# clock trees
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$::env(CTS_ARGS)
+# clock trees, by the level's own script where it has one
+if { [file exists flow/$::env(LEVEL)/clock_tree.tcl] } {
+  source flow/$::env(LEVEL)/clock_tree.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$::env(CTS_ARGS)
+}
 report_cts -out_file $::env(REPORTS)/4_cts_tree.rpt
 
 # constraints again, with port budgets from the built tree
@@ -22,9 +26,9 @@ estimate_parasitics -placement
 
 set latency [open $::env(REPORTS)/4_cts_latency.rpt w]
 foreach corner $::env(CORNERS) {
-  with_output_to_variable text { report_clock_latency -corner $corner -digits 3 }
+  with_output_to_variable text { report_clock_latency -include_internal_latency -corner $corner -digits 3 }
   puts $latency "corner $corner\n$text"
-  with_output_to_variable text { report_clock_skew -corner $corner -digits 3 }
+  with_output_to_variable text { report_clock_skew -include_internal_latency -corner $corner -digits 3 }
   puts $latency $text
 }
 close $latency

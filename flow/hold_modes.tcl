@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/report_cells.tcl
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 estimate_parasitics -placement
 
 # hold in a mode of its own, on paths that the flow constraints leave out

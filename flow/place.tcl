@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/report_cells.tcl
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 
 # first placement, then the chains, port buffers and buffer trees by location,
 # then placement again with them

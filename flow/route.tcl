@@ -1,13 +1,18 @@
 source flow/load.tcl
 source flow/report_cells.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+
+# the level's own antenna cells, where it has them
+if { [file exists flow/$::env(LEVEL)/antennas.tcl] } {
+  source flow/$::env(LEVEL)/antennas.tcl
+}
 
 # global route
 # Metal2 keeps most of its room for the way into the cells' pins, which
 # shortens detailed routing several times over a flat adjustment.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach { layers adjustment } $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $::env(REPORTS)/5_global_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -45,30 +45,29 @@ for { set index 0 } { $index < 4 } { incr index } {
 }
 
 # segment banks level with their partitions
-# the pins face the fit, which lies between the banks of positions 1 and 2
+# They stand upright in a column along the east edge, pins facing west to the
+# logic, so that no memory lies across the east region. A bank lying flat
+# leaves only TopMetal1 and two narrow gaps to the wires that pass it from
+# north to south, and global routing overflows there. A strip of 20 um east
+# of the column takes the host ports' wires to the gaps between the banks.
 set bank [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
-set bank_width [microns [$bank getWidth]]
-set bank_height [microns [$bank getHeight]]
-set bank_x [expr { $margin_x + round(($east_x + ($east_width - $bank_width) / 2 - $margin_x) / $site_width) * $site_width }]
+set bank_width [microns [$bank getHeight]]
+set bank_x [expr { $margin_x + floor(($core_width - $bank_width - 20.0) / $site_width) * $site_width }]
 for { set index 0 } { $index < 4 } { incr index } {
   set y [expr { $position_y + (3 - $index) * $position_pitch }]
-  if { $index < 2 } {
-    set y [expr { floor(($y + $position_height - $bank_height) / 0.005) * 0.005 }]
-    set orientation R0
-  } else {
-    set orientation MX
-  }
-  place_macro -macro_name u_bank$index.u_mem -location [list $bank_x $y] -orientation $orientation -exact
+  place_macro -macro_name u_bank$index.u_mem -location [list $bank_x $y] -orientation R270 -exact
 }
 
 # result memory
-# it sits above mid-height with its pins facing south, where the formatter,
-# the stream and the host logic lie at the east edge
+# Upright at mid-height, pins facing west to the formatter, the stream and
+# the host logic. A channel of 110 um behind it takes the wires of the bank
+# pins that it faces.
 set fifo [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set fifo_width [microns [$fifo getWidth]]
-set fifo_x [expr { $margin_x + round(($east_x + ($east_width - $fifo_width) / 2 - $margin_x) / $site_width) * $site_width }]
-set fifo_y [expr { floor(($die_height / 2 + 60.0) / 0.005) * 0.005 }]
-place_macro -macro_name u_result_ram.u_mem -location [list $fifo_x $fifo_y] -orientation R0 -exact
+set fifo_width [microns [$fifo getHeight]]
+set fifo_height [microns [$fifo getWidth]]
+set fifo_x [expr { $margin_x + floor(($bank_x - 110.0 - $fifo_width - $margin_x) / $site_width) * $site_width }]
+set fifo_y [expr { floor(($die_height - $fifo_height) / 2 / 0.005) * 0.005 }]
+place_macro -macro_name u_result_ram.u_mem -location [list $fifo_x $fifo_y] -orientation R270 -exact
 
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -80,3 +79,11 @@ foreach inst [$block getInsts] {
 # rows stay clear of every block by a halo, and the channels between the
 # partitions keep a few rows for the clock branch and the test_clk trunk
 cut_rows -halo_width_x 5.0 -halo_width_y 10.0
+
+# a strip beside the partitions' east pins stays free of cells
+# Each partition has some 270 pins on its east edge, and the configuration
+# bus runs north and south along them. Cells right against the edge took the
+# vertical tracks that these wires need.
+set strip_x [expr { round(($position_x + $position_width) * $dbu) }]
+set core [$block getCoreArea]
+odb::dbBlockage_create $block $strip_x [$core yMin] [expr { $strip_x + round(20.0 * $dbu) }] [$core yMax]

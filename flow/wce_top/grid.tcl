@@ -17,12 +17,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # memories
-# their supply pins run upright on Metal4, so Metal5 straps cross them and
-# join the TopMetal1 straps above
+# Turned upright, their Metal4 supply pins run east to west, so TopMetal1
+# straps cross them, close enough for the short VDD! pins along the pin edge,
+# and join the TopMetal2 straps above.
 define_pdn_grid -name memory -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -pitch 10.08 -offset 4.0
-add_pdn_connect -grid memory -layers {Metal4 Metal5}
-add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid memory -layer TopMetal1 -width 2.2 -pitch 20.16 -offset 6.0
+add_pdn_connect -grid memory -layers {Metal4 TopMetal1}
+add_pdn_connect -grid memory -layers {TopMetal1 TopMetal2}
 
 # partitions
 # their own grid ends in TopMetal1 pins under the TopMetal2 straps

@@ -1,14 +1,20 @@
-# partition views, early ones until the routed partition has written its own
+# partition views
 POSITION_VIEWS ?= build/wce_position/views
 POSITION_GDS ?= build/wce_position/6_final.gds
 
 # memories of the top and the partition's views
 MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef) $(POSITION_VIEWS)/wce_position.lef
-SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_slow_1p08V_125C.lib) $(POSITION_VIEWS)/wce_position_slow.lib
-TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_typ_1p20V_25C.lib) $(POSITION_VIEWS)/wce_position_typ.lib
-FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_fast_1p32V_m55C.lib) $(POSITION_VIEWS)/wce_position_fast.lib
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_slow_1p08V_125C.lib) $(POSITION_VIEWS)/wce_position_slow_1p08V_125C.lib
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_typ_1p20V_25C.lib) $(POSITION_VIEWS)/wce_position_typ_1p20V_25C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_fast_1p32V_m55C.lib) $(POSITION_VIEWS)/wce_position_fast_1p32V_m40C.lib
 MACRO_GDS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds) $(POSITION_GDS)
 
 # placement
 PLACE_DENSITY := 0.55
+
+# routing
+# The configuration buses run north and south along the partitions' pin
+# edges, and leave too few Metal2 tracks at the partition's adjustment.
+ROUTING_LAYERS := Metal2-TopMetal1
+GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.4 Metal3 0.4 Metal4-Metal5 0.15
