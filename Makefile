@@ -220,3 +220,19 @@ ci:
 	signoff run signoff/wce_position.toml --early build/wce_position/3_place.def -j $(THREADS) --out $(CI_OUT)/wce_position_early
 	$(MAKE) LEVEL=wce_top synth
 	signoff run signoff/wce_top.toml --early build/wce_top/1_synth.v -D position_libs=$(CI_OUT)/no_views -j $(THREADS) --out $(CI_OUT)/wce_top_early
+
+# every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks; every step runs, and the target fails if any failed
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=wce_position finish views picture
+	$(MAKE) LEVEL=wce_top finish picture
+	failed=""; \
+	signoff run signoff/wce_position.toml -j $(THREADS) || failed="$$failed wce_position"; \
+	signoff run signoff/wce_top.toml -j $(THREADS) || failed="$$failed wce_top"; \
+	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
+	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \
+	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=build/wce_top/6_final.v || failed="$$failed scan-shift-top"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -6,4 +6,8 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF)
 
 # cells, clock nets and supplies, without signal wires and fill
-save_image -width 1200 -display_option {Nets/Signal false} -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)
+set width 1200
+if { [info exists ::env(IMAGE_WIDTH)] } {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Signal false} -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)
