@@ -235,4 +235,48 @@ signoff:
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \
 	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=build/wce_top/6_final.v || failed="$$failed scan-shift-top"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# flat timing and the clock report
+# Both take the partition's final layout and the top's latest, with the
+# partition's parasitics read into each copy, at the slow and fast corners.
+FLAT := build/flat
+FLAT_POSITION_DB ?= build/wce_position/6_final.odb
+FLAT_TOP_DB ?= $(firstword $(shell ls -t build/wce_top/4_cts.odb build/wce_top/5_route.odb build/wce_top/6_final.odb 2>/dev/null))
+FLAT_VIEW_DIR ?= build/wce_position/views
+FLAT_MEMORIES := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+FLAT_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(FLAT_MEMORIES),$(MEMORY_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
+FLAT_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach memory,$(FLAT_MEMORIES),$(MEMORY_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
+FLAT_CASES := func_slow func_fast shift_slow shift_fast
+FLAT_ENV = FLAT_DIR=$(FLAT) FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" FLAT_VIEW_DIR=$(FLAT_VIEW_DIR)
+FLAT_RUN = $(FLAT_ENV) timeout 900 $(ROUTER_RUN)
+
+.PHONY: flat-parasitics flat-timing clock-report check-flat-bad-inputs
+flat-parasitics flat-timing clock-report check-flat-bad-inputs: THREADS := 4
+
+flat-parasitics:
+	@mkdir -p $(FLAT)
+	rm -f $(FLAT)/wce_*.v $(FLAT)/wce_*.spef $(FLAT)/wce_*.source
+	FLAT_DB=$(FLAT_POSITION_DB) FLAT_NAME=wce_position $(FLAT_RUN) scripts/flat_extract.tcl > $(FLAT)/extract_wce_position.log 2>&1 || { tail -20 $(FLAT)/extract_wce_position.log; exit 1; }
+	FLAT_DB=$(FLAT_TOP_DB) FLAT_NAME=wce_top $(FLAT_RUN) scripts/flat_extract.tcl > $(FLAT)/extract_wce_top.log 2>&1 || { tail -20 $(FLAT)/extract_wce_top.log; exit 1; }
+	@cat $(FLAT)/wce_top.source $(FLAT)/wce_position.source
+
+# each case's verdict, and a failure once all have run
+flat-timing: flat-parasitics
+	@failed=0; for case in $(FLAT_CASES); do rm -f $(FLAT)/liberty_$$case.tsv; \
+	  for view in liberty flat; do log=$(FLAT)/$${view}_$$case.log; \
+	    MODE=$${case%_*} CORNER=$${case#*_} FLAT_VIEW=$$view $(FLAT_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep '^flat_timing ' $$log || { echo "flat_timing $$case: FAIL no verdict, see $$log"; failed=1; }; \
+	  done; \
+	done; exit $$failed
+
+clock-report: flat-parasitics
+	@failed=0; for case in $(FLAT_CASES); do log=$(FLAT)/clock_$$case.log; \
+	  MODE=$${case%_*} CORNER=$${case#*_} $(FLAT_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	  grep '^clock_report ' $$log || { echo "clock_report $$case: FAIL no verdict, see $$log"; failed=1; }; \
+	done; exit $$failed
+
+check-flat-bad-inputs: flat-parasitics
+	$(FLAT_ENV) ROUTER_RUN="$(ROUTER_RUN)" tests/scripts/flat_bad_inputs.sh
