@@ -8,7 +8,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-BUILD ?= build/$(LEVEL)
+BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
@@ -66,6 +66,10 @@ EQUIVALENCE_WALL_S := 3600
 # level settings that differ from the above
 -include flow/$(LEVEL)/settings.mk
 
+# synthesis reads a hardened block as a black box, without its views
+SYNTHESIS_LIBS ?= $(SLOW_LIBS)
+SYNTHESIS_LEFS ?= $(MACRO_LEFS)
+
 export LEVEL TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS
 export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
 export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
@@ -95,7 +99,7 @@ endef
 FLOW_COMMON := flow/load.tcl
 SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.tcl)
 
-$(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(MACRO_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
+$(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SYNTHESIS_LIBS) $(SYNTHESIS_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
@@ -109,10 +113,10 @@ $(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	TOP=$(TOP) SOURCES="$(SOURCES)" BLACKBOXES="$(BLACKBOXES)" SDC_DIR=/opt/signoff \
-	LIBS="$(SLOW_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DONT_USE="$(SYNTHESIS_DONT_USE)" \
+	LIBS="$(SYNTHESIS_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(SYNTHESIS_LEFS)" DONT_USE="$(SYNTHESIS_DONT_USE)" \
 	STAGES=$(BUILD)/synth_stages NETLIST=$@ \
 	$(SYNTHESIS_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -40 $(LOGS)/1_synth.log; exit 1; }
-	python3 scripts/cell_counts.py $@ $(SLOW_LIBS) > $(REPORTS)/synth_counts.rpt
+	python3 scripts/cell_counts.py $@ $(SYNTHESIS_LIBS) > $(REPORTS)/synth_counts.rpt
 	@cat $(REPORTS)/synth_counts.rpt $(REPORTS)/synth_wns.rpt $(REPORTS)/synth_tns.rpt
 
 # layout stages, each from the database of the one before
