@@ -26,9 +26,11 @@ module wce_lead_delay (
   logic [4:1]  history_lane;
 
   // the whole line moves only when a word enters it
+  // The gate also opens while reset is held, so that a simulation that sees
+  // no reset edge at its start still clears the line at the next clock.
   wce_clock_gate u_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

@@ -13,6 +13,7 @@ module wce_reset_control (
   output logic rst_bus_n,
   output logic rst_host_n,
   output logic rst_fifo_write_n,
+  output logic rst_fifo_read_n,
   output logic acquisition_ready
 );
 
@@ -89,11 +90,24 @@ module wce_reset_control (
     .rst_n     (rst_host_n)
   );
 
+  // FIFO sides
+  // clk_qtr is stopped during an acquisition reset. A simulation that starts
+  // from unknown values with both resets low may clear the FIFO write side
+  // only at the first clk_qtr edge, so the read side is released after the
+  // write side and never takes a write pointer from before that edge. The
+  // clear follows rst_host_n, which hclk drives low while hresetn is low.
   wce_reset_sync u_fifo_write_sync (
     .clk       (clk_qtr),
-    .clear_n   (rst_bus_n),
+    .clear_n   (rst_host_n),
     .test_mode (test_mode),
     .rst_n     (rst_fifo_write_n)
+  );
+
+  wce_reset_sync u_fifo_read_sync (
+    .clk       (hclk),
+    .clear_n   (rst_fifo_write_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_fifo_read_n)
   );
 
   // host view of the acquisition reset

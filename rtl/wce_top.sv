@@ -49,6 +49,7 @@ module wce_top #(
   logic rst_bus_n;
   logic rst_host_n;
   logic rst_fifo_write_n;
+  logic rst_fifo_read_n;
   logic acquisition_ready;
 
   // west ports and partitions
@@ -174,6 +175,7 @@ module wce_top #(
     .rst_bus_n         (rst_bus_n),
     .rst_host_n        (rst_host_n),
     .rst_fifo_write_n  (rst_fifo_write_n),
+    .rst_fifo_read_n   (rst_fifo_read_n),
     .acquisition_ready (acquisition_ready)
   );
 
@@ -575,7 +577,7 @@ module wce_top #(
     .ram_wr_addr (ram_wr_addr),
     .ram_wr_data (ram_wr_data),
     .clk_read    (hclk_root),
-    .rst_read_n  (rst_host_n),
+    .rst_read_n  (rst_fifo_read_n),
     .record_done (record_done),
     .published   (published),
     .records     (records)

@@ -76,10 +76,17 @@ reason = "Gray-coded record pointers between the clk_qtr write side and the hclk
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
+from = ["u_resets.u_host_sync.stage2"]
 to = ["u_resets.u_fifo_write_sync.stage1", "u_resets.u_fifo_write_sync.stage2"]
 modes = ["func"]
-reason = "the host reset clears the FIFO write side through its own clk_qtr reset synchronizer"
+reason = "the host reset, once on hclk, clears the FIFO write side through its own clk_qtr reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_fifo_write_sync.stage2"]
+to = ["u_resets.u_fifo_read_sync.stage1", "u_resets.u_fifo_read_sync.stage2"]
+modes = ["func"]
+reason = "the FIFO read side leaves reset only after the write side, through its own hclk reset synchronizer"
 
 # acquisition reset seen by the host
 [[crossing]]
