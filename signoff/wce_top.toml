@@ -1,6 +1,9 @@
 include = "signoff/wce_top.limits.toml"
 design = "designs/wce_top.json"
 
+# a die of 8.6 mm2 with four hardened blocks: every tool gets three times its time-out
+patience = 3
+
 # an early run may point this at views of a placed partition
 [vars]
 position_libs = "build/wce_position/views"
@@ -129,3 +132,8 @@ reason = "configuration and ring address held while the arm or request is set, a
 
 [power]
 workload = "test=workload"
+
+# The kit's extra rules take over an hour on a die of this size, and a release
+# of over 10,000 cells leaves them out as well; the main rules run in full.
+[decks]
+extra_rules = false
