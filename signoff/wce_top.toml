@@ -38,9 +38,9 @@ lib = { slow_1p08V_125C = "$position_libs/wce_position_slow_1p08V_125C.lib", typ
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_position*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops replace the registers after the floorplan, and the chains are stitched after placement to ports that the RTL ties low"
+reason = "scan flip-flops replace the registers after the floorplan, and the chains are stitched after placement to ports that the RTL ties low; each partition chain is entered through a top register that the layout adds ahead of the partition's scan_in pins, which the RTL ties low"
 
 # resets
 [[timing.port]]
@@ -126,7 +126,8 @@ reason = "arm and ring request levels into the partition's own two-stage synchro
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.cfg_offset", "u_regs.cfg_gain", "u_regs.cfg_final", "u_regs.cfg_level", "u_regs.cfg_slope", "u_regs.cfg_trig_ch", "u_regs.cfg_trig_fall", "u_regs.cfg_pre", "u_regs.cfg_lead", "u_regs.cfg_energy_len", "u_regs.cfg_seg_ch", "u_regs.cfg_seg_offset", "u_regs.ring_addr"]
+from = ["u_regs.g_position[*].corr0", "u_regs.g_position[*].corr1", "u_regs.g_position[*].corr2", "u_regs.g_position[*].trig", "u_regs.g_position[*].mode", "u_regs.g_position[*].seg", "u_regs.g_position[*].final0", "u_regs.g_position[*].final1", "u_regs.g_position[*].ring"]
+to = ["u_position*.cfg_offset", "u_position*.cfg_gain", "u_position*.cfg_final", "u_position*.cfg_level", "u_position*.cfg_slope", "u_position*.cfg_trig_ch", "u_position*.cfg_trig_fall", "u_position*.cfg_pre", "u_position*.cfg_lead", "u_position*.cfg_energy_len", "u_position*.cfg_seg_ch", "u_position*.cfg_seg_offset", "u_position*.rd_addr"]
 modes = ["func"]
 reason = "configuration and ring address held while the arm or request is set, and taken inside the partition only after its synchronizer, as the partition's own sign-off checks"
 
@@ -137,3 +138,8 @@ workload = "test=workload"
 # of over 10,000 cells leaves them out as well; the main rules run in full.
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite htrans[0] tells SEQ from NONSEQ, and this slave takes both alike as one word access"
