@@ -37,8 +37,8 @@ gds = "build/wce_position/6_final.gds"
 lib = { slow_1p08V_125C = "$position_libs/wce_position_slow_1p08V_125C.lib", typ_1p20V_25C = "$position_libs/wce_position_typ_1p20V_25C.lib", fast_1p32V_m40C = "$position_libs/wce_position_fast_1p32V_m40C.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_position*/scan_in*"]
+hold = { scan_en = 0, "u_position*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the registers after the floorplan, and the chains are stitched after placement to ports that the RTL ties low; each partition chain is entered through a top register that the layout adds ahead of the partition's scan_in pins, which the RTL ties low"
 

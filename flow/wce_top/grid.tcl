@@ -31,3 +31,66 @@ define_pdn_grid -name position -macro -cells wce_position -grid_over_boundary
 add_pdn_connect -grid position -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# wide-line spacing
+# The straps that pdngen adds for rails cut short by a block can land 4.34 um
+# from a regular TopMetal2 strap, below the 5.0 um that the kit asks beside a
+# line over 2.5 um wide (TM2.bR). Such a strap is removed with its vias and
+# its pin shape. The rails it served reach the grid along their own Metal1
+# past the block, which the grid check of the floorplan confirms.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set strap_width [expr {round(8.0 * $micron)}]
+set spacing [expr {round(5.0 * $micron)}]
+set run_length [expr {round(50.0 * $micron)}]
+set straps {}
+set added {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDY] >= [$box getDX] } {
+        continue
+      }
+      if { [$box getDY] >= $strap_width } {
+        lappend straps $box
+      } else {
+        lappend added $box
+      }
+    }
+  }
+}
+set removed 0
+foreach box $added {
+  set close 0
+  foreach strap $straps {
+    set overlap [expr {min([$box xMax], [$strap xMax]) - max([$box xMin], [$strap xMin])}]
+    set gap [expr {max([$strap yMin] - [$box yMax], [$box yMin] - [$strap yMax])}]
+    if { $overlap > $run_length && $gap > 0 && $gap < $spacing } {
+      set close 1
+    }
+  }
+  if { !$close } {
+    continue
+  }
+  foreach via [[$box getSWire] getWires] {
+    if { [$via isVia] } {
+      set xy [$via getViaXY]
+      if { [lindex $xy 0] >= [$box xMin] && [lindex $xy 0] <= [$box xMax] && [lindex $xy 1] >= [$box yMin] && [lindex $xy 1] <= [$box yMax] } {
+        odb::dbSBox_destroy $via
+      }
+    }
+  }
+  foreach bterm [[[$box getSWire] getNet] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if { [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin] && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
+          odb::dbBox_destroy $shape
+          break
+        }
+      }
+    }
+  }
+  odb::dbSBox_destroy $box
+  incr removed
+}
+puts "removed $removed added TopMetal2 straps too close to a regular strap"
