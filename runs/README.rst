@@ -67,3 +67,33 @@ One row a run that decided something, oldest first. Slack is at the slow corner 
      - 
      - 
      - Flat timing and clock arrival
+   * - 6
+     - wce_position
+     - whole sign-off
+     - +0.661
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,603.2 x 780.0 die, 449,783 cells
+     - Partition sign-off
+   * - 7
+     - wce_top
+     - whole sign-off
+     - +0.134
+     - 0
+     - +0.130
+     - 12
+     - 0
+     - 2,573.28 x 3,330.18 die, 737,610 cells
+     - Top sign-off
+   * - 8
+     - flat
+     - flat timing and clock report on the layouts of runs 6 and 7
+     - +0.567
+     - 0
+     - -0.021
+     - 
+     - 
+     - 
+     - Flat timing after sign-off

@@ -8,11 +8,44 @@ The specification is in `doc/` (start with `doc/specification.rst`, then `doc/in
 
 ## Targets and results
 
-STATUS_TABLE
+Figures are from the whole sign-off runs of commit d0b0fcc (`wce_position`, layout unchanged since) and commit 6e0c422 (`wce_top`), and from the project's own checks on those layouts; `runs/` gives each run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+
+| target | specification | measured | result |
+|---|---|---|---|
+| sign-off command, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
+| sign-off command, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
+| clk_smp, clk_half, clk_qtr, hclk, test_clk | 140, 70, 35, 50, 25 MHz | setup +0.661 ns (partition), +0.134 ns (top); hold +0.079, +0.130 ns | met |
+| flat timing across both levels | no negative slack | hold -0.021 ns in shift at the fast corner (4 endpoints); port setup -0.215 ns on the view at the slow corner | open |
+| trigger latency | at most 7 clk_smp cycles | 6, asserted in every bench run | met |
+| west and east port budgets | 3.2 / 2.9 ns; 9 / 8 ns | met in the top's timing, port skew 0.56 ns of the 3% or 500 ps window | met |
+| insertion delay, every clock | at most 5.1 ns | 3.77 ns (clk_smp, slow corner) | met |
+| skew within a domain | 0.6 ns | clk_smp 0.602 ns between one scan end register and a partition register; others at most 0.29 ns | open |
+| divided clocks against clk_smp at crossing registers | 0.6 ns | 0.41 ns | met |
+| partition utilization | 53% | 52.0% | met |
+| top aspect | about 1.3:1 | 2,573 x 3,330 um, 1.29:1 | met |
+| channels between partitions | at most 40 um | 40.26 um | open |
+| static IR drop | 2.5%, shared 1.5% partition and 1.0% top | 0.05% and 0.13%, fed over every supply pin | met |
+| sustained throughput | at most 64 clk_qtr cycles a segment | 64 (`FIT_LANES` = 2) | met |
+| cells | 16,000 a partition, 16,000 top | 19,274 and 38,358 synthesized (within the limits files' bar of 48,000) | plan corrected |
+| DRC and LVS | no marker, no waiver | none at either level (main rules; the extra rules were not run on the top) | met |
 
 ## What is closed and what is open
 
-STATUS_TEXT
+Both levels give SIGNOFF PASS. The design is not signed off yet, because the project's own flat timing and clock report, and the channel width, miss their targets on the same layouts. They stand in `signoff/pending` with their figures.
+
+Open:
+
+- Flat timing: a hold miss of 21 ps in shift at the fast corner, on four configuration bits that cross from the top's register file into a partition, and a port setup miss of 0.215 ns as the top is timed on the partition's view with the flow's own extraction. The same layout passes the sign-off command's timing with +0.134 ns. The layout before the partition's views were rewritten passed every case. No ECO has been made yet.
+- Clock skew: clk_smp reaches 0.602 ns against 0.6 ns between the scan end register `scan_exit_2`, placed at a top tree leaf, and the last register of a partition chain.
+- Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, and was set aside for the next session.
+- The top's global routing ends with an overflow of 12 to 14 at the mouth of the channel between positions 1 and 2, where the configuration buses run; detailed routing ends with no marker.
+- Mutant survivors that the bench does not catch yet (the bars are met at both levels): resets of registers that every clock in reset overwrites (`trig`, the ring's oldest address, the lead line), and control mutants in the fit's reader and root unit, the configuration copy's enable and a writer's packet state. A testbench revision that answers them was not finished in this session.
+- Gate-level runs from random starts pass every start that the sign-off command draws; two of 40 further random starts of the RTL bench still fail, where a FIFO write-side reset synchronizer starts high and sees no reset edge. This is a limit of event-driven simulation from random values, and stays listed.
+- The fast corner combines -40 C cells with the kit's -55 C memory views, and the kit's extra DRC rules and density were not run on the top.
+
+RTL freeze is declared at commit 6e0c422. A later RTL change needs a reason from a report, a review or a failing test.
+
+The project's own checks, all on the layouts above: `make flat-timing` (fails as listed), `make clock-report` (fails as listed, and writes the report of clock arrival at every inter-domain register), `make divider-sim` (pass: clk_half and clk_qtr rise only with clk_smp after reset and after shift, from all four divider states), `make reset-xcheck` (pass), `make check-floorplan` (pass), `make scan-shift` at both levels (pass, the partition's two chains and the top's twelve). Each was seen to fail on the bad inputs in `tests/scripts/`.
 
 ## Building and testing
 
