@@ -32,6 +32,6 @@ The run before it, on the layout of the run recorded in "Partition through routi
      - 0.089
      - 0.079
 
-Mutant survivors at this level (bars met): ``u_lead_delay.carry`` stuck, ``u_status.sts_busy`` stuck at 0, ``u_config.copy`` stuck at 1 (two draws), and ``u_selector.seg_last`` without its reset. They are answered in the testbench, see "What is closed and what is open" in the README.
+Mutant survivors at this level (bars met): ``u_lead_delay.carry`` stuck, ``u_status.sts_busy`` stuck at 0, ``u_config.copy`` stuck at 1 (two draws), and ``u_selector.seg_last`` without its reset. They have no catching test yet and are listed as open in the README.
 
 Random starts beyond the three that the sign-off command draws were also tried on the RTL bench. Seeds 11 and 33 of 40 still fail: a write-side reset synchronizer that starts high sees no edge when the host reset is already low at the start of the simulation. In silicon the asynchronous clear acts on its level, so this is a limit of simulation from random values, and it stays listed.
