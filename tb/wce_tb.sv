@@ -13,6 +13,9 @@ module wce_tb;
   localparam int MUST_FIRST = 256;
   localparam int MUST_GAP = 880;
 
+  // a packet's slot is complete this long after the next trigger of its position at the latest
+  localparam real SLOT_COMPLETE_NS = 4000.0;
+
   localparam real DRIVE_NS = 0.2;
   localparam real SAMPLE_NS = 0.4;
   localparam real HCLK_NS = 20.0;
@@ -163,6 +166,10 @@ module wce_tb;
   int           maybe_delivered;
   int           maybe_dropped;
   real          arrival_time [$];
+  bit           order_known;
+  int           order_position;
+  real          order_trigger_time;
+  int           order_checks;
   real          smp_reset_start;
   real          smp_reset_end;
 
@@ -477,7 +484,7 @@ module wce_tb;
       for (int p = 0; p < POSITIONS; p++) begin
         if (acq_checks_on && $isunknown(trig[p]))
           fail($sformatf("trig[%0d] is unknown", p));
-        if (trig[p] === 1'b1)
+        if (acq_checks_on && trig[p] === 1'b1)
           handle_trigger(p, captured[p][(smp_edges - 5) & 7]);
       end
 
@@ -559,6 +566,31 @@ module wce_tb;
     end
   endtask
 
+  // The fit takes the next position after the last one that has a complete slot. A position re-arms
+  // only after its packet is sent, so its second waiting trigger dates the completion of the first.
+  task automatic check_order(input int position, input int kind);
+    int skipped;
+    if (kind != FIRM) begin
+      order_known = 1'b0;
+      return;
+    end
+    if (order_known) begin
+      order_checks++;
+      for (int step = 1; step < POSITIONS; step++) begin
+        skipped = (order_position + step) % POSITIONS;
+        if (skipped == position)
+          break;
+        if (expect_kind[skipped].size() >= 2 && expect_kind[skipped][0] == FIRM && expect_kind[skipped][1] == FIRM
+            && expect_time[skipped][1] + SLOT_COMPLETE_NS < order_trigger_time)
+          fail($sformatf("record of position %0d follows one of position %0d, passing over position %0d, whose event %0d was sent before %0.3f ns",
+                         position, order_position, skipped, expect_record[skipped][0][15:0], expect_time[skipped][1]));
+      end
+    end
+    order_known = 1'b1;
+    order_position = position;
+    order_trigger_time = expect_time[position][0];
+  endtask
+
   task automatic match_record(input logic [255:0] received);
     int position;
     int kind;
@@ -573,6 +605,7 @@ module wce_tb;
       if ((received & expect_mask[position][0]) == (expect_record[position][0] & expect_mask[position][0])) begin
         if (kind != FIRM)
           maybe_delivered++;
+        check_order(position, kind);
         void'(expect_record[position].pop_front());
         void'(expect_mask[position].pop_front());
         void'(expect_kind[position].pop_front());
@@ -999,6 +1032,7 @@ module wce_tb;
     @(posedge clk_smp);
     #(DRIVE_NS);
     smp_reset_start = $realtime;
+    order_known = 1'b0;
     note("rst_smp_n low");
     rst_smp_n = 1'b0;
     repeat (cycles) @(posedge clk_smp);
@@ -1020,6 +1054,7 @@ module wce_tb;
   task automatic host_reset_low(input int cycles);
     real start;
     start = $realtime;
+    order_known = 1'b0;
     note("hresetn low");
     hresetn = 1'b0;
     hsel = 1'b0;
@@ -1186,6 +1221,9 @@ module wce_tb;
     logic [11:0] unmapped [$];
     logic [31:0] bad_modes [$];
     logic [31:0] good_modes [$];
+    int          first_count [POSITIONS];
+    int          busy_count;
+    int          first_records;
 
     // identity and reset values
     bus_read(ID_ADDRESS, value, 1'b0, "ID");
@@ -1346,10 +1384,40 @@ module wce_tb;
       fail($sformatf("only %0d records waiting, too few to fill the FIFO", pending_firm()));
     if (status[9:4] !== 6'd32)
       fail($sformatf("STATUS counts %0d records in a full FIFO", status[9:4]));
-    ready_mode = READY_RANDOM;
-    ready_percent = 50;
-    wait_drained(400.0);
     check_captures(4'hF);
+
+    // with the fit held, a position takes one trigger more than its bank has free slots, then waits
+    busy_count = 0;
+    disarm_positions(4'hF);
+    load_case("workload");
+    apply_config();
+    arm_positions(4'hF);
+    for (int p = 0; p < POSITIONS; p++)
+      first_count[p] = trigger_count[p];
+    start_all(4'hF);
+    wait_streams_done(4'hF, 2000.0);
+    for (int p = 0; p < POSITIONS; p++) begin
+      read_arm(p, value);
+      note($sformatf("position %0d took %0d triggers with the fit held, %0d records waiting, busy %b",
+                     p, trigger_count[p] - first_count[p], expect_kind[p].size(), value[2]));
+      if (trigger_count[p] - first_count[p] > 9)
+        fail($sformatf("position %0d took %0d triggers with the fit held and a bank of 8 slots",
+                       p, trigger_count[p] - first_count[p]));
+      if (trigger_count[p] - first_count[p] == 9 && value[2] !== 1'b1)
+        fail($sformatf("position %0d not busy with a full bank, ARM reads %h", p, value));
+      busy_count += int'(value[2]);
+    end
+    if (busy_count == 0)
+      fail("no position waits for a free slot with the fit held");
+
+    // A slow host keeps the FIFO full, so that the roots, the solver and the sums all move on at
+    // the record taken. Each result must still come from its own segment.
+    ready_mode = READY_RANDOM;
+    ready_percent = 3;
+    first_records = records_received;
+    wait (records_received >= first_records + 8);
+    ready_percent = 50;
+    wait_drained(600.0);
     read_status(status);
     if (status[9:4] !== 6'd0)
       fail($sformatf("STATUS counts %0d records after draining", status[9:4]));
@@ -1501,6 +1569,8 @@ module wce_tb;
       end
       note($sformatf("disarm %0.0f ns after trig: busy %0s, acknowledge fell after %0.0f ns",
                      delays[i], busy_seen ? "seen" : "not seen", $realtime - disarm_time));
+      if (delays[i] < 2000.0 && !busy_seen)
+        fail($sformatf("position %0d not busy within %0.0f ns of its trigger", position, delays[i] + 200.0));
       if (!changed)
         check_shadow(position, "after refused writes during a packet");
       bus_write(register_address(position, FINAL1), shadow[position][FINAL1], 1'b0, "configuration once idle");
@@ -1652,6 +1722,7 @@ module wce_tb;
     logic [31:0] value;
     int          total;
     int          count;
+    int          target;
     real         delay;
     bit          error;
     bit          acknowledged;
@@ -1690,18 +1761,20 @@ module wce_tb;
     ready_mode = READY_ON;
     wait_ns(3000.0);
 
-    // a reset in mid-stream leaves whole records and idle positions
-    for (int iteration = 0; iteration < 3; iteration++) begin
+    // A reset in mid-stream leaves whole records and idle positions. The last one lands in the
+    // energy window of position 3, whose packet keeps the energy length of its copy.
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      target = iteration == 3 ? 3 : 0;
       apply_config();
-      arm_positions(4'h7);
+      arm_positions(iteration == 3 ? 4'hF : 4'h7);
       start_all(4'hF);
       ready_mode = READY_RANDOM;
       ready_percent = 85;
       wait_ns(5000.0);
-      if (iteration == 2) begin
-        count = trigger_count[0];
-        wait (trigger_count[0] > count);
-        wait_ns(150.0);
+      if (iteration >= 2) begin
+        count = trigger_count[target];
+        wait (trigger_count[target] > count);
+        wait_ns(iteration == 3 ? 60.0 : 150.0);
       end else begin
         for (int i = 0; i < 2000; i++) begin
           @(posedge hclk);
@@ -1723,18 +1796,18 @@ module wce_tb;
           check_register(0, RING_ADDR, 32'h2A5, "written in the first cycle after the host reset");
         end
         default: begin
-          ahb_access(register_address(0, TRIG), 1'b1, 3'd2, 32'h1357_2468, value, error, 1'b1);
+          ahb_access(register_address(target, TRIG), 1'b1, 3'd2, 32'h1357_2468, value, error, 1'b1);
           acknowledged = 1'b0;
           for (int i = 0; i < 3; i++) begin
-            read_arm(0, value);
+            read_arm(target, value);
             acknowledged |= value[1];
           end
           if (acknowledged && !error)
-            fail("configuration write in the first cycle after the host reset taken while position 0 still acknowledges");
+            fail($sformatf("configuration write in the first cycle after the host reset taken while position %0d still acknowledges", target));
           if (acknowledged)
-            check_register(0, TRIG, 32'h0, "after a refused write in the first cycle after the host reset");
+            check_register(target, TRIG, 32'h0, "after a refused write in the first cycle after the host reset");
           else
-            note("position 0 no longer acknowledged after the host reset, first-cycle write not judged");
+            note($sformatf("position %0d no longer acknowledged after the host reset, first-cycle write not judged", target));
         end
       endcase
 
@@ -1762,6 +1835,21 @@ module wce_tb;
     wait_ns(8000.0);
     disarm_positions(4'hF, 4000);
     wait_drained(400.0);
+
+    // a host reset a few clk_smp cycles after the ARM bit is set, while the position takes its copy
+    for (int p = 0; p < POSITIONS; p++) begin
+      bus_write(register_address(p, ARM), 32'h1, 1'b0, "arm right before a host reset");
+      @(posedge hclk);
+      host_reset_pulse(4, 5.0 + 4.5 * real'(p), HOST_MAYBE);
+      wait_ack(p, 1'b0);
+      read_status(status);
+      if (status[23:16] !== 8'h00)
+        fail($sformatf("position %0d not idle after a host reset right after its arm, STATUS %h", p, status));
+    end
+    total = trigger_count[0] + trigger_count[1] + trigger_count[2] + trigger_count[3];
+    wait_ns(3000.0);
+    if (trigger_count[0] + trigger_count[1] + trigger_count[2] + trigger_count[3] != total)
+      fail("a position triggered after a host reset cleared its arm");
   endtask
 
   task automatic both_reset_pulse(input real host_offset);
@@ -1853,11 +1941,12 @@ module wce_tb;
            2: return 16'(-32768 + noise);
            default: return 16'sd16383;
          endcase
+      // corrected -999 to 1 misses the slope of 1001 by one, from an odd prior
       2: case (phase)
            0: return 16'(-32768 + 8 * noise);
            1: return 16'(16384 + noise);
-           2: return 16'(-20000 - noise);
-           default: return 16'sd16383;
+           2: return 16'sd15385;
+           default: return 16'sd16385;
          endcase
       default: case (phase)
            0: return 16'(-32768 + noise);
@@ -1866,6 +1955,88 @@ module wce_tb;
            default: return 16'(20000 + noise);
          endcase
     endcase
+  endfunction
+
+  function automatic int window_sample(input int position, input int index, input int channel);
+    return int'($signed(corrected_memory[position * STREAM_DEPTH + index][16 * channel +: 16]));
+  endfunction
+
+  // record words 0 to 4 of a trigger at valid sample trigger, from the extraction rules
+  function automatic logic [255:0] measured_record(input int position, input int trigger, input logic [31:0] mode,
+                                                   input logic [31:0] seg, input logic [47:0] final_levels);
+    logic [255:0] record;
+    logic [15:0]  edge_time [3];
+    logic [15:0]  overshoot [3];
+    logic [2:0]   no10;
+    logic [2:0]   no90;
+    logic [1:0]   channel;
+    int           index90 [3];
+    int           pre;
+    int           lead;
+    int           last;
+    int           base;
+    int           final_level;
+    int           sample;
+    int           peak;
+    int           i10;
+    int           start;
+    longint       difference;
+    longint       p10;
+    longint       p90;
+    longint       energy;
+    longint       excess;
+    bit           rising;
+    bit           clamp;
+
+    pre = int'(mode[15:8]);
+    lead = int'(mode[20:16]);
+    last = 255 - pre;
+    for (int c = 0; c < 3; c++) begin
+      base = 0;
+      for (int i = -lead - 16; i < -lead; i++)
+        base += window_sample(position, trigger + i, c);
+      base = base >>> 4;
+      final_level = int'($signed(final_levels[16 * c +: 16]));
+      difference = longint'(final_level - base);
+      p10 = base + ((difference * 6554) >>> 16);
+      p90 = base + ((difference * 58982) >>> 16);
+      rising = final_level > base;
+
+      i10 = -1000;
+      index90[c] = -1000;
+      peak = window_sample(position, trigger - lead, c);
+      for (int i = -lead; i <= last; i++) begin
+        sample = window_sample(position, trigger + i, c);
+        if (i10 == -1000 && (rising ? sample >= p10 : sample <= p10))
+          i10 = i;
+        if (i10 != -1000 && index90[c] == -1000 && (rising ? sample >= p90 : sample <= p90))
+          index90[c] = i;
+        if (rising ? sample > peak : sample < peak)
+          peak = sample;
+      end
+      no10[c] = i10 == -1000;
+      no90[c] = index90[c] == -1000;
+      edge_time[c] = no90[c] ? 16'h0 : 16'(index90[c] - i10);
+      excess = rising ? longint'(peak - final_level) : longint'(final_level - peak);
+      overshoot[c] = excess > 32767 ? 16'h7FFF : (excess < -32768 ? 16'h8000 : 16'(excess));
+    end
+
+    energy = 0;
+    for (int i = -lead; i < -lead + int'(seg[15:8]) && i <= last; i++)
+      energy += longint'(window_sample(position, trigger + i, 1)) * longint'(window_sample(position, trigger + i, 2));
+
+    channel = mode[25:24] == 2'd3 ? 2'd2 : mode[25:24];
+    start = index90[channel] + int'(seg[7:0]);
+    clamp = no90[channel] || start > 128 - pre;
+
+    record = '0;
+    record[31:28] = {2'(position), channel};
+    record[22:16] = {clamp, no90, no10};
+    record[63:32] = {edge_time[0], edge_time[1]};
+    record[95:64] = {edge_time[2], overshoot[1]};
+    record[127:112] = overshoot[2];
+    record[159:128] = energy[39:8];
+    return record;
   endfunction
 
   task automatic build_synthetic();
@@ -1877,6 +2048,8 @@ module wce_tb;
     logic signed [15:0] raw [3];
     logic signed [15:0] corrected [3];
     logic signed [15:0] previous;
+    logic [47:0] final_levels;
+    logic [255:0] record;
     int          pairs;
     int          line;
     int          valid;
@@ -1897,8 +2070,9 @@ module wce_tb;
     gains = '{32'h7FFF, 32'h8000, 32'h4000, 32'h0001, 32'h2000, 32'hE000, random_word()};
     record_mask = '0;
     record_mask[31:28] = 4'hF;
-    record_mask[25:23] = 3'h7;
+    record_mask[25:16] = 10'h3FF;
     record_mask[15:0] = 16'hFFFF;
+    record_mask[159:32] = {32'hFFFF_FFFF, 32'hFFFF_0000, 64'hFFFF_FFFF_FFFF_FFFF};
     pairs = 0;
 
     for (int p = 0; p < POSITIONS; p++) begin
@@ -1920,7 +2094,7 @@ module wce_tb;
         end
         2: begin
           corr[2] = 32'h4000_4000;
-          trig_value = 32'h0000_0000;
+          trig_value = 32'h03E9_0000;
           falling = 1'b0;
         end
         default: begin
@@ -1947,11 +2121,12 @@ module wce_tb;
       config_memory[1 + 2 * pairs] = {24'h0, register_address(p, SEG)};
       config_memory[2 + 2 * pairs] = {4'h0, seg};
       pairs++;
+      final_levels = {random_word()[15:0], random_word()};
       config_memory[1 + 2 * pairs] = {24'h0, register_address(p, FINAL0)};
-      config_memory[2 + 2 * pairs] = {4'h0, random_word()};
+      config_memory[2 + 2 * pairs] = {4'h0, final_levels[31:0]};
       pairs++;
       config_memory[1 + 2 * pairs] = {24'h0, register_address(p, FINAL1)};
-      config_memory[2 + 2 * pairs] = {20'h0, random_word()[15:0]};
+      config_memory[2 + 2 * pairs] = {20'h0, final_levels[47:32]};
       pairs++;
 
       // an edge every 1200 valid samples from 300 on, and a near miss between
@@ -1977,9 +2152,6 @@ module wce_tb;
         if (trig_channel < 3) begin
           if (trigger_condition(previous, corrected[trig_channel], trig_value, falling)) begin
             event_memory[base + 1 + 9 * events] = 36'(valid);
-            event_memory[base + 2 + 9 * events] = {4'h0, 2'(p), 2'(mode[25:24] == 2'd3 ? 2 : mode[25:24]), 28'h0};
-            for (int w = 1; w < 8; w++)
-              event_memory[base + 2 + 9 * events + w] = 36'h0;
             event_slot[event_key(p, valid)] = events;
             events++;
           end
@@ -1992,8 +2164,103 @@ module wce_tb;
       corrected_length[p] = valid;
       event_count[p] = events;
       event_memory[base] = 36'(events);
+      for (int k = 0; k < events; k++) begin
+        record = measured_record(p, event_index(p, k), mode, seg, final_levels);
+        for (int w = 0; w < 8; w++)
+          event_memory[base + 2 + 9 * k + w] = {4'h0, record[32 * w +: 32]};
+      end
       stream_memory[p * STREAM_DEPTH + line] = '1;
       note($sformatf("synthetic position %0d: %0d lines, %0d trigger samples, pre %0d lead %0d", p, line, events, pre, lead));
+    end
+    config_memory[0] = 36'(pairs);
+  endtask
+
+  // Unit gains, a step on channel 0 and a growing cosine on the segment channel, so that the fit
+  // sees a radius above one and gives a decay of 0. With burst set, the cosine grows by 2.2 a sample
+  // over the last 11 samples of a clamped segment, which saturates a2 at -2 and the radius at 0xFFFF.
+  // Odd leads take every other sample through the second lane of the lead delay, and the ramp on
+  // channel 0 puts its 90% point on an even index in one event and on an odd index in the next.
+  task automatic build_growing(input bit burst);
+    logic [255:0] record;
+    logic [31:0] mode;
+    logic [31:0] seg;
+    int   pairs;
+    int   valid;
+    int   distance;
+    real  amplitude;
+    logic signed [15:0] sample [3];
+
+    case_name = burst ? "burst" : "growing";
+    event_slot.delete();
+    event_captured.delete();
+    for (int i = 0; i < CONFIG_DEPTH; i++)
+      config_memory[i] = '1;
+    record_mask = '0;
+    record_mask[31:28] = 4'hF;
+    record_mask[25:0] = 26'h3FF_FFFF;
+    record_mask[159:32] = {32'hFFFF_FFFF, 32'hFFFF_0000, 64'hFFFF_FFFF_FFFF_FFFF};
+    record_mask[6 * 32 +: 16] = 16'hFFFF;
+    if (burst) begin
+      record_mask[3 * 32 +: 16] = 16'hFFFF;
+      record_mask[5 * 32 +: 16] = 16'hFFFF;
+    end
+    pairs = 0;
+
+    for (int p = 0; p < POSITIONS; p++) begin
+      mode = {6'h0, 2'd1, 3'h0, 5'(2 * p + 1), 8'd100, 8'h00};
+      seg = {16'h0, 8'd64, burst ? 8'd255 : 8'(random_range(0, 20))};
+      for (int index = CORR0; index <= FINAL1; index++) begin
+        config_memory[1 + 2 * pairs] = {24'h0, register_address(p, index)};
+        case (index)
+          TRIG:    config_memory[2 + 2 * pairs] = 36'h0_03E8_0000;
+          MODE:    config_memory[2 + 2 * pairs] = {4'h0, mode};
+          SEG:     config_memory[2 + 2 * pairs] = {4'h0, seg};
+          FINAL0:  config_memory[2 + 2 * pairs] = 36'h0_0000_2710;
+          default: config_memory[2 + 2 * pairs] = {4'h0, register_reset(index)};
+        endcase
+        pairs++;
+      end
+
+      // an edge every 1200 samples from sample 300 on
+      for (valid = 0; valid < 5000; valid++) begin
+        distance = (valid + 900) % 1200;
+        if (distance >= 1000)
+          distance -= 1200;
+        sample[0] = -16'sd10000;
+        if (distance >= 0 && distance < 400)
+          sample[0] = 16'(distance >= 30 ? 10000 : ((valid + 900) / 1200 % 2 == 0 ? 1000 : 1300) + 300 * distance);
+        sample[1] = 16'sd0;
+        if (!burst && distance >= -110 && distance < 160) begin
+          amplitude = 100.0 * $pow(1.02, real'(distance + 110));
+          sample[1] = 16'($rtoi($floor(amplitude * $cos(6.283185307 * 0.01 * real'(distance)) + 0.5)));
+        end
+        if (burst && distance >= 145 && distance <= 155) begin
+          amplitude = 3.0 * $pow(2.2, real'(distance - 145));
+          sample[1] = 16'($rtoi($floor(amplitude * $cos(1.047197551 * real'(distance - 145)) + 0.5)));
+        end
+        sample[2] = 16'(random_range(-50, 50));
+        stream_memory[p * STREAM_DEPTH + valid] = {7'h0, 1'b1, sample[2], sample[1], sample[0]};
+        corrected_memory[p * STREAM_DEPTH + valid] = {8'h0, sample[2], sample[1], sample[0]};
+        if (distance == 0) begin
+          event_memory[p * EVENT_DEPTH + 1 + 9 * event_count[p]] = 36'(valid);
+          event_slot[event_key(p, valid)] = event_count[p];
+          event_count[p]++;
+        end
+      end
+      stream_length[p] = valid;
+      corrected_length[p] = valid;
+      stream_memory[p * STREAM_DEPTH + valid] = '1;
+      last_trigger_index[p] = -1;
+
+      for (int k = 0; k < event_count[p]; k++) begin
+        record = measured_record(p, event_index(p, k), mode, seg, 48'h0000_0000_2710);
+        if (burst) begin
+          record[3 * 32 +: 16] = 16'hFFFF;
+          record[5 * 32 +: 16] = 16'h8000;
+        end
+        for (int w = 0; w < 8; w++)
+          event_memory[p * EVENT_DEPTH + 2 + 9 * k + w] = {4'h0, record[32 * w +: 32]};
+      end
     end
     config_memory[0] = 36'(pairs);
   endtask
@@ -2010,6 +2277,15 @@ module wce_tb;
     run_case("", 1'b1);
     if (trigger_count[3] != 0)
       fail("position 3 triggered on channel 3");
+
+    for (int p = 0; p < POSITIONS; p++)
+      event_count[p] = 0;
+    build_growing(1'b0);
+    run_case("", 1'b0);
+    for (int p = 0; p < POSITIONS; p++)
+      event_count[p] = 0;
+    build_growing(1'b1);
+    run_case("", 1'b0);
   endtask
 
   task automatic finish_run();
@@ -2023,8 +2299,8 @@ module wce_tb;
           $display("ERROR: record of position %0d event %0d (trig at %0.3f ns) never arrived",
                    p, expect_record[p][i][15:0], expect_time[p][i]);
         end
-    $display("%s: %0d records received, %0d from before a reset, %0d lost to a reset, triggers %0d %0d %0d %0d",
-             test_name, records_received, maybe_delivered, maybe_dropped,
+    $display("%s: %0d records received, %0d from before a reset, %0d lost to a reset, %0d checked for order, triggers %0d %0d %0d %0d",
+             test_name, records_received, maybe_delivered, maybe_dropped, order_checks,
              trigger_count[0], trigger_count[1], trigger_count[2], trigger_count[3]);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2097,6 +2373,8 @@ module wce_tb;
     acq_checks_on = 1'b0;
     host_checks_on = 1'b0;
     records_received = 0;
+    order_known = 1'b0;
+    order_checks = 0;
     maybe_delivered = 0;
     maybe_dropped = 0;
     ready_mode = READY_ON;
