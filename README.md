@@ -1,6 +1,6 @@
 # Bosten-WCE
 
-Bosten-WCE is the switching-transient capture and characterization engine of a gate-driver evaluation instrument, in IHP SG13G2. Four identical partitions (`wce_position`) each take the gate voltage, drain voltage and drain current of one device under test as 16-bit samples at 140 MS/s, correct offset and gain, trigger on a switching edge, keep a 256-sample window of each channel in SRAM, and measure overshoot, 10/90% edge times and switching energy. The top (`wce_top`) fits a second-order linear predictor to 128 samples of the ringing after each edge and returns 8-word records on a 32-bit stream on the host clock, with an AHB-Lite slave for configuration. The design has 17 SRAMs and is signed off at 140 MHz in a functional and a scan shift mode.
+Bosten-WCE is the switching-transient capture and characterization engine of a gate-driver evaluation instrument, in IHP SG13G2. Four identical partitions (`wce_position`) each take the gate voltage, drain voltage and drain current of one device under test as 16-bit samples at 140 MS/s, correct offset and gain, trigger on a switching edge, keep a 256-sample window of each channel in SRAM, and measure overshoot, 10/90% edge times and switching energy. The top (`wce_top`) fits a second-order linear predictor to 128 samples of the ringing after each edge and returns 8-word records on a 32-bit stream on the host clock, with an AHB-Lite slave for configuration. The design has 17 SRAMs and is built for sign-off at 140 MHz in a functional and a scan shift mode.
 
 ![wce_top after routing](doc/images/wce_top.png)
 
@@ -17,7 +17,7 @@ Figures are from the whole sign-off runs of commit d0b0fcc (`wce_position`, layo
 | clk_smp, clk_half, clk_qtr, hclk, test_clk | 140, 70, 35, 50, 25 MHz | setup +0.661 ns (partition), +0.134 ns (top); hold +0.079, +0.130 ns | met |
 | flat timing across both levels | no negative slack | hold -0.021 ns in shift at the fast corner (4 endpoints); port setup -0.215 ns on the view at the slow corner | open |
 | trigger latency | at most 7 clk_smp cycles | 6, asserted in every bench run | met |
-| west and east port budgets | 3.2 / 2.9 ns; 9 / 8 ns | met in the top's timing, port skew 0.56 ns of the 3% or 500 ps window | met |
+| west and east port budgets | 3.2 / 2.9 ns; 9 / 8 ns | met in the top's timing, and the clocks check holds the port registers to their window | met |
 | insertion delay, every clock | at most 5.1 ns | 3.77 ns (clk_smp, slow corner) | met |
 | skew within a domain | 0.6 ns | clk_smp 0.602 ns between one scan end register and a partition register; others at most 0.29 ns | open |
 | divided clocks against clk_smp at crossing registers | 0.6 ns | 0.41 ns | met |
@@ -37,7 +37,7 @@ Open:
 
 - Flat timing: a hold miss of 21 ps in shift at the fast corner, on four configuration bits that cross from the top's register file into a partition, and a port setup miss of 0.215 ns as the top is timed on the partition's view with the flow's own extraction. The same layout passes the sign-off command's timing with +0.134 ns. The layout before the partition's views were rewritten passed every case. No ECO has been made yet.
 - Clock skew: clk_smp reaches 0.602 ns against 0.6 ns between the scan end register `scan_exit_2`, placed at a top tree leaf, and the last register of a partition chain.
-- Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, and was set aside for the next session.
+- Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, so that change was not kept.
 - The top's global routing ends with an overflow of 12 to 14 at the mouth of the channel between positions 1 and 2, where the configuration buses run; detailed routing ends with no marker.
 - Mutant survivors (the bars are met at both levels). After the bench revision of the last commit, the top's draw leaves four of thirty over all modules and none of twenty in control logic: lost resets on `trig`, the ring's oldest address and the lead line, which every clock in reset overwrites, so no port shows them, and `fifo_write` stuck at 1 in the formatter's ready logic, which has no catching test yet. The partition's draw was last run with the bench before that revision, and left `u_lead_delay.carry` stuck, `u_status.sts_busy` stuck at 0, `u_config.copy` stuck at 1 and a lost reset on `u_selector.seg_last`. The whole sign-off runs above used the bench before that revision; with it, bench and mutants pass at the top (`--only lock,design,bench,mutants`), and gatesim and coverage were not rerun.
 - Gate-level runs from random starts pass every start that the sign-off command draws; two of 40 further random starts of the RTL bench still fail, where a FIFO write-side reset synchronizer starts high and sees no reset edge. This is a limit of event-driven simulation from random values, and stays listed.
