@@ -39,7 +39,7 @@ Open:
 - Clock skew: clk_smp reaches 0.602 ns against 0.6 ns between the scan end register `scan_exit_2`, placed at a top tree leaf, and the last register of a partition chain.
 - Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, so that change was not kept.
 - The top's global routing ends with an overflow of 12 to 14 at the mouth of the channel between positions 1 and 2, where the configuration buses run; detailed routing ends with no marker.
-- Mutant survivors (the bars are met at both levels). After the bench revision of the last commit, the top's draw leaves four of thirty over all modules and none of twenty in control logic: lost resets on `trig`, the ring's oldest address and the lead line, which every clock in reset overwrites, so no port shows them, and `fifo_write` stuck at 1 in the formatter's ready logic, which has no catching test yet. With that revision the partition's draw leaves two survivors, both in control logic: a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy; neither has a catching test yet. The whole sign-off runs above used the bench before that revision; with it, bench, coverage and mutants pass at the partition and bench and mutants at the top, and gatesim was not rerun.
+- Mutant survivors (the bars are met at both levels). After the bench revision that followed those runs, the top's draw leaves four of thirty over all modules and none of twenty in control logic: lost resets on `trig`, the ring's oldest address and the lead line, which every clock in reset overwrites, so no port shows them, and `fifo_write` stuck at 1 in the formatter's ready logic, which has no catching test yet. With that revision the partition's draw leaves two survivors, both in control logic: a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy; neither has a catching test yet. The whole sign-off runs above used the bench before that revision; with it, bench, coverage and mutants pass at the partition and bench and mutants at the top, and gatesim was not rerun.
 - Gate-level runs from random starts pass every start that the sign-off command draws; two of 40 further random starts of the RTL bench still fail, where a FIFO write-side reset synchronizer starts high and sees no reset edge. This is a limit of event-driven simulation from random values, and stays listed.
 - The fast corner combines -40 C cells with the kit's -55 C memory views, and the kit's extra DRC rules and density were not run on the top.
 
