@@ -39,8 +39,9 @@ Open:
 - Clock skew: clk_smp reaches 0.602 ns against 0.6 ns between the scan end register `scan_exit_2`, placed at a top tree leaf, and the last register of a partition chain.
 - Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, so that change was not kept.
 - The top's global routing ends with an overflow of 12 to 14 at the mouth of the channel between positions 1 and 2, where the configuration buses run; detailed routing ends with no marker.
-- Mutant survivors (the bars are met at both levels). After the bench revision that followed those runs, the top's draw leaves four of thirty over all modules and none of twenty in control logic: lost resets on `trig`, the ring's oldest address and the lead line, which every clock in reset overwrites, so no port shows them, and `fifo_write` stuck at 1 in the formatter's ready logic, which has no catching test yet. With that revision the partition's draw leaves two survivors, both in control logic: a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy; neither has a catching test yet. The whole sign-off runs above used the bench before that revision; with it, bench, coverage and mutants pass at the partition and bench and mutants at the top, and gatesim was not rerun.
-- Gate-level runs from random starts pass every start that the sign-off command draws; two of 40 further random starts of the RTL bench still fail, where a FIFO write-side reset synchronizer starts high and sees no reset edge. This is a limit of event-driven simulation from random values, and stays listed.
+- Mutant survivors (the bars are met at both levels). After the bench revision that followed those runs, the top's first draw catches 26 of 30 over all modules and 20 of 20 in control logic, and a second draw (`--seed 2`) 27 of 30 and 20 of 20. The four survivors of the first draw show nothing at a port: lost resets on `trig`, the ring's oldest address and the lead line are each overwritten before anything reads them, and `fifo_write` stuck at 1 in the formatter's ready logic is equivalent, since the word count reaches 7 only while a record is written. The partition's draw with that bench leaves two control survivors, a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy, with no catching test yet. The whole sign-off runs above used the bench before that revision; with it, bench, coverage (99.5% of lines, 98.9% of branches at the top) and mutants pass at both levels, and gatesim was not rerun.
+- The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports: a ring read needs the ARM bit at 0, and the ARM bit cannot be set again until the acknowledge has fallen. The selector's branch for it stays uncovered, as do five points in the fit that its arithmetic cannot reach; no coverage exclusion was written.
+- Gate-level runs from random starts pass every start that the sign-off command draws. Further random starts of the RTL bench (seeds 32 and 33 of 40 with random initialization) still fail: clk_half and clk_qtr registers whose reset starts low see no reset edge while their clock is stopped, so the result FIFO can present records right after reset. In silicon the asynchronous clear acts on its level; in simulation it stays listed.
 - The fast corner combines -40 C cells with the kit's -55 C memory views, and the kit's extra DRC rules and density were not run on the top.
 
 RTL freeze is declared at commit 6e0c422. A later RTL change needs a reason from a report, a review or a failing test.
