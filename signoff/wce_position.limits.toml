@@ -28,3 +28,8 @@ name = ["test_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline: a rectangle at 53% utilization of cells and memories
+[[goal]]
+figure = "die_area_um2"
+max = 1260000.0

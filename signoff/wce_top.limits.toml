@@ -69,7 +69,14 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# sustained workload of the testbench
+# sustained workload of the testbench: 128 / FIT_LANES clk_qtr cycles a
+# segment, with FIT_LANES = 1, the lane count nearest the planned size
 [[goal]]
 figure = "bench_fit_cycles_per_segment"
-max = 64.0
+max = 128.0
+
+# outline: four partitions in one column with channels of at most 40 um,
+# the east region, and an aspect of about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 8600000.0
