@@ -31,6 +31,8 @@ The sample buffer holds four bank words. The accumulator takes ``FIT_LANES`` sam
 
 The solver and the root unit take the same number of cycles for every segment, singular or not, so the fit delivers one result every 128, 64 or 43 cycles with one, two or three lanes when slots are always available and ``res_ready`` stays high. A result leaves 77 cycles after the segment's last samples are taken. From the first read of a slot on an idle fit that is 206, 142 and 121 cycles with one, two and three lanes.
 
+The top builds the fit with one lane (``FIT_LANES`` = 1), so it takes 128 clk_qtr cycles a segment and reads a bank word about every fourth cycle.
+
 Ports
 -----
 

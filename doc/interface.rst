@@ -274,7 +274,7 @@ The bank has one port. Each clk_qtr cycle it serves one access: a fit read if th
 Fit
 ~~~
 
-The fit takes complete slots in round-robin order of positions, starting at position 0 after reset, the oldest slot of a position first. It reads ``FIT_LANES`` samples a cycle. From the 128 samples ``x[0]`` to ``x[127]`` it solves by least squares the predictor ``x[n] = a1 x[n-1] + a2 x[n-2] + c`` over n = 2 to 127, and gives ``a1``, ``a2`` (signed Q2.14), ``c`` (signed, in sample units), and from the roots of ``z^2 - a1 z - a2`` the radius ``r`` (unsigned Q1.15), the frequency ``theta / 2 pi`` in cycles a sample (unsigned Q0.16) and the decay ``-ln r`` a sample (unsigned Q0.16). The arithmetic, bit for bit, is given in the fit specification. A singular system sets flag 0, and real roots (no ringing) set flag 1.
+The fit takes complete slots in round-robin order of positions, starting at position 0 after reset, the oldest slot of a position first. It reads ``FIT_LANES`` samples a clk_qtr cycle, and the design has one lane, so a segment takes 128 clk_qtr cycles. From the 128 samples ``x[0]`` to ``x[127]`` it solves by least squares the predictor ``x[n] = a1 x[n-1] + a2 x[n-2] + c`` over n = 2 to 127, and gives ``a1``, ``a2`` (signed Q2.14), ``c`` (signed, in sample units), and from the roots of ``z^2 - a1 z - a2`` the radius ``r`` (unsigned Q1.15), the frequency ``theta / 2 pi`` in cycles a sample (unsigned Q0.16) and the decay ``-ln r`` a sample (unsigned Q0.16). The arithmetic, bit for bit, is given in the fit specification. A singular system sets flag 0, and real roots (no ringing) set flag 1.
 
 Result records
 ~~~~~~~~~~~~~~
@@ -390,8 +390,8 @@ Where requests meet
      - ERROR after the handshake
    * - RING_DATA read and a segment read in the same clk_half cycle on ring port B
      - the host read is served first, the selector waits one cycle
-   * - ring read pending when the packet ends
-     - re-arm waits until the read has been answered
+   * - ring read pending when the packet ends with the arm still set
+     - the partition holds the re-arm until the read has been answered. The top's ports cannot reach this case (see below).
    * - fit read and segment write on one bank in one clk_qtr cycle
      - the fit read is served, the write waits in the buffer; the order is free
    * - ring write and ring read of one address
@@ -400,6 +400,15 @@ Where requests meet
      - the formatter waits; nothing is dropped
    * - ARM set while the acquisition side is in reset
      - accepted; ``sts_ack`` rises after the reset ends and the position arms
+
+The partition's re-arm after a packet waits while a ring read is pending, that is from the synchronized ``rd_req`` until ``rd_ack`` rises. At the top this needs the ARM bit of a position set while a RING_DATA read of the same position is unanswered, and the top never produces that:
+
+* The slave sends a RING_DATA read to the partition only while the position's ARM bit is 0, and holds the transfer with wait states until the reply, so no ARM write can come while the request is pending.
+* The ARM bit can be set again only once ``sts_ack`` has fallen, and ``sts_ack`` falls only when the position is IDLE, after its packet.
+* ``rd_req`` rises at least one hclk cycle after the ARM bit falls and needs two clk_half cycles (28.6 ns) to pass the bridge's synchronizer, while the partition's synchronized arm falls within three clk_smp cycles (21.4 ns) of the ARM bit. A pending request therefore always meets a low arm, and the position goes IDLE at the end of its packet.
+* A host reset clears ``rd_req`` and every ARM bit together. The partition's request falls within two clk_half cycles, inside the minimum host reset of 4 hclk cycles.
+
+The selector's branch that waits for this re-arm is therefore left out of the coverage figures, with this reason.
 
 Resets
 ------

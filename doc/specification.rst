@@ -25,7 +25,7 @@ Levels
      - 16,000 each
      - 3 rings
 
-The partition is hardened once and placed four times, all in orientation R0. It has no parameters. The top has one, ``FIT_LANES`` (1 to 3), set after the first synthesis to bring the top's own cell count nearest 16,000.
+The partition is hardened once and placed four times, all in orientation R0. It has no parameters. The top has one, ``FIT_LANES`` (1 to 3), set after the first synthesis to bring the top's own cell count nearest 16,000. One lane is nearest, so ``FIT_LANES`` is 1.
 
 Memories
 --------
@@ -99,6 +99,14 @@ The divider also drives two phase signals: ``half_phase`` on clk_smp, high in th
 
 Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, a clock mux at each of the four clock roots selects ``test_clk``, and every flip-flop, the divider's counter included, shifts. Shift is entered and left with ``test_clk`` parked high, and left while clk_smp is high. At that change every mux output can only fall, and the first rising edge after it comes from clk_smp and the divider.
 
+The two pictures below show the clock roots after reset release and after leaving shift, simulated without delays on the RTL and on the top's final netlist, each picture naming its run, and every divided rise falls on a clk_smp rise. In the netlist, shift also loads the reset sequencing from the chains, and with what this run shifts in, the divider starts again after shift as it does after a reset.
+
+.. image:: images/divider_rtl.png
+   :alt: clk_smp, clk_half and clk_qtr roots after reset release and after leaving shift, RTL
+
+.. image:: images/divider_netlist.png
+   :alt: clk_smp, clk_half and clk_qtr roots after reset release and after leaving shift, final netlist of wce_top
+
 Resets
 ------
 
@@ -109,6 +117,8 @@ Resets
 Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-time each through one register in its domain before fanning out. That register is cleared asynchronously by its incoming reset, so assertion reaches every register at once even while clk_half is stopped. Every asynchronous reset net is held inactive by ``test_mode`` after its last register, so no scan cell drives a reset in ``shift``.
 
 The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk synchronizer, so no host access reaches acquisition logic that is still in reset. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
+
+A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset, and the failing starts have not been repeated with a model whose clear acts on its level.
 
 Data flow and pipeline
 ----------------------
@@ -195,7 +205,15 @@ The top (``wce_top``) holds these units:
 Throughput
 ----------
 
-The fit sets the throughput. It takes ``FIT_LANES`` samples a clk_qtr cycle, so a segment of 128 samples takes 64 cycles with two lanes and 43 with three. The link carries one 16-bit word a clk_half cycle, so a packet of 136 words takes 68 clk_qtr cycles, and a capture of 256 samples at least 64. One position therefore offers a segment in no less than about 140 clk_qtr cycles, and four positions one in about 35, which keeps the fit busy at any lane count up to three. A bank carries the fit's reads (one in two cycles with two lanes, three in four with three) and the writer's, which need one in two while a packet arrives. Writes wait in a two-word buffer and stop the link while it is full. When the FIFO is full, the formatter stalls, then the fit, the banks fill, the links stop and the positions do not re-arm, so no result is dropped. The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the mean clk_qtr cycles between successive records after the first, and the specification's limit is 64.
+The fit sets the throughput. It takes ``FIT_LANES`` samples a clk_qtr cycle, so a segment of 128 samples takes 128 / ``FIT_LANES`` cycles, which is 128 clk_qtr cycles (3.66 us) with one lane.
+
+The link carries one 16-bit word a clk_half cycle, so a packet of 136 words takes 68 clk_qtr cycles, and a capture of 256 samples at least 64. One position therefore offers a segment in no less than about 140 clk_qtr cycles, and four positions one in about 35. With one lane the positions can offer segments about 3.7 times faster than the fit takes them.
+
+A bank has one port and serves one access a clk_qtr cycle, a fit read first. The fit reads 34 bank words a segment, one in about four cycles with one lane, and only from the bank whose slot it is reading. The writer needs one bank cycle in two while a packet arrives. Together they use about three bank cycles in four, so a write that meets a read waits in the writer's two-word buffer, and the link stops (``seg_ready`` low) only while that buffer is full.
+
+When segments arrive faster than the fit takes them, complete slots collect in the banks, eight a position. A position whose bank has no free slot finds ``seg_ready`` low at the start of its next packet. It then holds the packet in its frozen rings and does not re-arm until the last link word is accepted, so edges that come in that time are not captured. A position therefore holds at most nine accepted segments, eight in slots and one in its rings. An accepted segment is never dropped. The fit serves the positions with complete slots in round-robin order, so while every bank holds a slot each position gets one segment every 4 x 128 = 512 clk_qtr cycles (14.6 us). When the FIFO is full, the formatter stalls, then the fit, the banks fill, the links stop and the positions do not re-arm, so no result is dropped.
+
+The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the mean clk_qtr cycles between successive records after the first, and its limit is 128 / ``FIT_LANES`` clk_qtr cycles a segment. The workload offers segments faster than one lane takes them, so the figure measures the fit's own rate.
 
 Interfaces and budgets
 ----------------------
@@ -231,6 +249,8 @@ The top's port budgets count from the mean clock arrival at the top's own regist
      - 40% of the period each way
 
 A partition's configuration registers accept writes only while its arm bit is clear and equals its acknowledge. The partition copies the ``cfg_`` bus once, on the rising edge of its synchronized ``cfg_arm``, and its automatic re-arms reuse that copy, so the bus is stable at every copy. A disarm lets the current capture and packet complete, and the acknowledge falls only after it, so configuration cannot change under a packet in flight.
+
+A partition holds its re-arm after a packet while a host ring read is pending. The top cannot produce that case. It sends a ring read only while the position's ARM bit is 0 and holds the AHB transfer with wait states until the reply, and the ARM bit can be set again only after the acknowledge has fallen at the end of the packet. The partition's synchronized arm also falls within three clk_smp cycles of the ARM bit, before a request raised after it can pass the bridge's two clk_half synchronizer stages. The interface specification gives the full argument under Where requests meet, and the selector's branch for this wait is excluded from coverage with it.
 
 Inside a partition, clk_smp registers feed clk_half registers and back. The partition is hardened alone with its two clock pins arriving together, but at the top the two clocks separate at the root and travel up to about 2.5 ns apart before the pins. The partition's constraints therefore carry an inter-clock hold uncertainty of the top's share of the crossing skew plus its OCV, so that hold repaired inside the block holds flat.
 

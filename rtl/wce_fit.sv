@@ -1,5 +1,5 @@
 module wce_fit #(
-  parameter int FIT_LANES = 2
+  parameter int FIT_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

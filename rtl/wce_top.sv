@@ -1,5 +1,5 @@
 module wce_top #(
-  parameter int FIT_LANES = 2
+  parameter int FIT_LANES = 1
 ) (
   input  logic        clk_smp,
   input  logic        test_clk,

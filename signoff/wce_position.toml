@@ -110,3 +110,9 @@ reason = "ring address set before the request and taken only once the synchroniz
 
 [power]
 workload = "test=workload"
+
+# the selector's wait for a re-arm that a pending ring read holds back
+[[coverage.exclude]]
+module = "wce_selector"
+text = ["if (!held) begin"]
+reason = "unreachable from the top's ports: a ring read reaches a partition only while its ARM bit is 0, the AHB slave holds that read with wait states until it is answered so no ARM write can overlap it, and the partition's synchronized arm falls within 3 clk_smp cycles of the ARM bit, before the request passes the bridge's synchronizer, so a ring read is never pending while a re-arm waits"

@@ -1151,10 +1151,10 @@ module wce_tb;
       fail($sformatf("workload gave %0d records, too few to measure", count));
       return;
     end
-    // Arrivals are seen on hclk edges, and 64 clk_qtr cycles make a whole
-    // number of hclk cycles only every seventh record. The span is therefore
-    // a whole number of seven-record groups where there are enough, so that
-    // both ends are sampled at the same phase.
+    // Arrivals are seen on hclk edges, and 7 clk_qtr cycles are 10 hclk
+    // cycles, so records 128 clk_qtr cycles apart fall on the same hclk phase
+    // only every seventh record. The span is therefore a whole number of
+    // seven-record groups where there are enough.
     span = count - 1;
     if (span >= 7)
       span = span - (span % 7);
@@ -1761,12 +1761,13 @@ module wce_tb;
     ready_mode = READY_ON;
     wait_ns(3000.0);
 
-    // A reset in mid-stream leaves whole records and idle positions. The last one lands in the
-    // energy window of position 3, whose packet keeps the energy length of its copy.
-    for (int iteration = 0; iteration < 4; iteration++) begin
-      target = iteration == 3 ? 3 : 0;
+    // A reset in mid-stream leaves whole records and idle positions. The last two land in the
+    // captures of positions 3 and 1, whose packets keep the energy length and the gains of their
+    // copies while the host registers return to their reset values.
+    for (int iteration = 0; iteration < 5; iteration++) begin
+      target = iteration == 3 ? 3 : (iteration == 4 ? 1 : 0);
       apply_config();
-      arm_positions(iteration == 3 ? 4'hF : 4'h7);
+      arm_positions(iteration >= 3 ? 4'hF : 4'h7);
       start_all(4'hF);
       ready_mode = READY_RANDOM;
       ready_percent = 85;
@@ -1774,7 +1775,7 @@ module wce_tb;
       if (iteration >= 2) begin
         count = trigger_count[target];
         wait (trigger_count[target] > count);
-        wait_ns(iteration == 3 ? 60.0 : 150.0);
+        wait_ns(iteration >= 3 ? 60.0 : 150.0);
       end else begin
         for (int i = 0; i < 2000; i++) begin
           @(posedge hclk);
@@ -2337,8 +2338,11 @@ module wce_tb;
     clk_smp = 1'b0;
     hclk = 1'b0;
     test_clk = 1'b1;
-    rst_smp_n = 1'b0;
-    hresetn = 1'b0;
+    // Both resets start high, so that asserting them is an edge. The simulator applies an
+    // asynchronous clear on the falling edge only, and a reset that starts low from a random
+    // state would clear nothing behind the stopped divided clocks.
+    rst_smp_n = 1'b1;
+    hresetn = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;

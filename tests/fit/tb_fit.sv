@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module tb_fit #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 );
 
   localparam int WORDS = 144;

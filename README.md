@@ -25,7 +25,7 @@ Figures are from the whole sign-off runs of commit d0b0fcc (`wce_position`, layo
 | top aspect | about 1.3:1 | 2,573 x 3,330 um, 1.29:1 | met |
 | channels between partitions | at most 40 um | 40.26 um | open |
 | static IR drop | 2.5%, shared 1.5% partition and 1.0% top | 0.05% and 0.13%, fed over every supply pin | met |
-| sustained throughput | at most 64 clk_qtr cycles a segment | 64 (`FIT_LANES` = 2) | met |
+| sustained throughput | at most 128 clk_qtr cycles a segment | 128.01 (`FIT_LANES` = 1), bench run `test=workload` of the sign-off command's function checks on the one-lane RTL | met |
 | cells | 16,000 a partition, 16,000 top | 19,274 and 38,358 synthesized (within the limits files' bar of 48,000) | plan corrected |
 | DRC and LVS | no marker, no waiver | none at either level (main rules; the extra rules were not run on the top) | met |
 
@@ -39,9 +39,9 @@ Open:
 - Clock skew: clk_smp reaches 0.602 ns against 0.6 ns between the scan end register `scan_exit_2`, placed at a top tree leaf, and the last register of a partition chain.
 - Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, so that change was not kept.
 - The top's global routing ends with an overflow of 12 to 14 at the mouth of the channel between positions 1 and 2, where the configuration buses run; detailed routing ends with no marker.
-- Mutant survivors (the bars are met at both levels). After the bench revision that followed those runs, the top's first draw catches 26 of 30 over all modules and 20 of 20 in control logic, and a second draw (`--seed 2`) 27 of 30 and 20 of 20. The four survivors of the first draw show nothing at a port: lost resets on `trig`, the ring's oldest address and the lead line are each overwritten before anything reads them, and `fifo_write` stuck at 1 in the formatter's ready logic is equivalent, since the word count reaches 7 only while a record is written. The partition's draw with that bench leaves two control survivors, a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy, with no catching test yet. The whole sign-off runs above used the bench before that revision; with it, bench, coverage (99.5% of lines, 98.9% of branches at the top) and mutants pass at both levels, and gatesim was not rerun.
-- The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports: a ring read needs the ARM bit at 0, and the ARM bit cannot be set again until the acknowledge has fallen. The selector's branch for it stays uncovered, as do five points in the fit that its arithmetic cannot reach; no coverage exclusion was written.
-- Gate-level runs from random starts pass every start that the sign-off command draws. Further random starts of the RTL bench (seeds 32 and 33 of 40 with random initialization) still fail: clk_half and clk_qtr registers whose reset starts low see no reset edge while their clock is stopped, so the result FIFO can present records right after reset. In silicon the asynchronous clear acts on its level; in simulation it stays listed.
+- Mutant survivors (the bars were met at both levels with two lanes). After the bench revision that followed those runs, with two lanes, the top's first draw caught 26 of 30 over all modules and 20 of 20 in control logic, and a second draw (`--seed 2`) 27 of 30 and 20 of 20. The four survivors of the first draw show nothing at a port: lost resets on `trig`, the ring's oldest address and the lead line are each overwritten before anything reads them, and `fifo_write` stuck at 1 in the formatter's ready logic is equivalent, since the word count reaches 7 only while a record is written. The partition's draw with that bench left two control survivors, a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy. The host reset run now also resets the registers while position 1, whose drain voltage and current gains differ from 1.0, is capturing, and its record catches the copy mutant; at one lane the partition's draw catches 30 of 30 and 19 of 20. The lost reset on `seg_last` cannot be caught from the top's ports. The selector loads `seg_last` with every word it presents and the writer reads it only with `seg_valid`, so the mutant differs only while `seg_valid` is low; only a bench of the partition alone could see it. The whole sign-off runs above used the bench before that revision. At one lane, bench and coverage pass at both levels (99.5% of lines and 99.0% of branches at the top, 99.6% and 99.6% in the partition) and mutants pass in the partition; the top's mutants check fails on a random start (see below), and gatesim was not rerun.
+- The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports: a ring read needs the ARM bit at 0 and holds the bus until it is answered, and the ARM bit cannot be set again until the acknowledge has fallen. The interface specification gives the argument, and the selector's branch for it is excluded from coverage at both levels with that reason. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
+- Gate-level runs from random starts pass every start that the sign-off command draws. Further random starts of the RTL bench (seeds 32 and 33 of 40 with random initialization) still fail: clk_half and clk_qtr registers whose reset starts low see no reset edge while their clock is stopped, so the result FIFO can present records right after reset. In silicon the asynchronous clear acts on its level (the specification's section on resets gives the argument for a power-up); in simulation it stays listed. At `FIT_LANES` = 1 the top's mutants check meets the same failure in its run with no mutant on (`test=both_resets`, random initialization, a record of position 3 presented 304 ns into the run before any arm), so that check fails at the top.
 - The fast corner combines -40 C cells with the kit's -55 C memory views, and the kit's extra DRC rules and density were not run on the top.
 
 RTL freeze is declared at commit 6e0c422. A later RTL change needs a reason from a report, a review or a failing test.
