@@ -1,16 +1,19 @@
 # die size
-# The die is 780 um high, so that four partitions stacked with 40 um channels
-# and 45 um edges give a top of 3,330 um by about 45 + W + 40 + 885 um, near
-# 1.3:1. The core holds the cells and the three rings at 53 % utilization, and
-# its width W follows from that area. The cells are counted from the
-# synthesized netlist, each flop at the area of its scan twin, and grown by
-# 18 % for the clock tree and repair.
+# The die is 206 rows (778.68 um) high, so that four partitions stacked with
+# channels of 10 rows (37.8 um) stand 216 rows apart. The pitch is then an even
+# number of rows, every partition meets the top's rails in the same order, and
+# the top is about 3,330 um by 45 + W + 38 + 885 um, near 1.3:1. The core holds
+# the cells and the three rings at 53 % utilization, and its width W follows
+# from that area. The cells are counted from the synthesized netlist, each flop
+# at the area of its scan twin, and grown by 18 % for the clock tree and
+# repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set utilization 0.53
 set growth 1.18
-set die_height 780.0
+set row_height 3.78
+set die_height [expr { 206 * $row_height }]
 set margin_x 10.08
 set margin_y 11.34
 
@@ -34,8 +37,7 @@ set placed_area [expr { ($cell_area + $scan_area) * $growth }]
 set core_area [expr { ($placed_area + $memory_area) / $utilization }]
 
 set site_width 0.48
-set row_height 3.78
-set core_height [expr { floor(($die_height - 2 * $margin_y) / $row_height) * $row_height }]
+set core_height [expr { $die_height - 2 * $margin_y }]
 set core_width [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 
