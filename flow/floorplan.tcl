@@ -2,6 +2,9 @@ source flow/load.tcl
 
 source flow/$::env(LEVEL)/floorplan.tcl
 source flow/scan_replace.tcl
+if { [file exists flow/$::env(LEVEL)/regions.tcl] } {
+  source flow/$::env(LEVEL)/regions.tcl
+}
 source flow/$::env(LEVEL)/pins.tcl
 source flow/$::env(LEVEL)/grid.tcl
 

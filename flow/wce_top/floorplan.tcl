@@ -22,7 +22,10 @@ set east_width 885.0
 set end_space 45.0
 
 set position_x [expr { $margin_x + round(($west_strip - $margin_x) / $site_width) * $site_width }]
-set position_pitch [expr { ceil(($position_height + $channel) / $row_height) * $row_height }]
+# the pitch is a whole number of rows with the channel at most 40 um, and
+# with the partition's 206 rows it comes to 216, an even number, so that
+# every partition meets the rails in the same order
+set position_pitch [expr { floor(($position_height + $channel) / $row_height) * $row_height }]
 set position_y [expr { $margin_y + round(($end_space - $margin_y) / $row_height) * $row_height }]
 set east_x [expr { $position_x + $position_width + $channel }]
 
@@ -80,6 +83,18 @@ foreach inst [$block getInsts] {
 # partitions keep a few rows for the clock branch and the test_clk trunk
 cut_rows -halo_width_x 5.0 -halo_width_y 10.0
 
+# row pieces beside the bank column are too short to meet a TopMetal1 strap
+# and can leave their rails off the grid, so they go and the strip carries
+# wires only
+set short_rows 0
+foreach row [$block getRows] {
+  if { [[$row getBBox] getDX] < round(20.0 * $dbu) } {
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+}
+puts "floorplan: $short_rows row pieces shorter than 20 um removed"
+
 # a strip beside the partitions' east pins stays free of cells
 # Each partition has some 270 pins on its east edge, and the configuration
 # bus runs north and south along them. Cells right against the edge took the
@@ -87,3 +102,15 @@ cut_rows -halo_width_x 5.0 -halo_width_y 10.0
 set strip_x [expr { round(($position_x + $position_width) * $dbu) }]
 set core [$block getCoreArea]
 odb::dbBlockage_create $block $strip_x [$core yMin] [expr { $strip_x + round(20.0 * $dbu) }] [$core yMax]
+
+# the channels between the partitions take no logic
+# Cells that the placer puts there, near the partitions' east corners, draw
+# their wires into the channel, whose 37.8 um leave about 120 horizontal
+# tracks. A soft blockage keeps the placer out and leaves the rows to the
+# clock branch, the test_clk trunk and repair buffers.
+for { set index 0 } { $index < 3 } { incr index } {
+  set y_low [expr { round(($position_y + $index * $position_pitch + $position_height) * $dbu) }]
+  set y_high [expr { round(($position_y + ($index + 1) * $position_pitch) * $dbu) }]
+  set channel_blockage [odb::dbBlockage_create $block [$core xMin] $y_low $strip_x $y_high]
+  $channel_blockage setSoft
+}

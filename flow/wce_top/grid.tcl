@@ -35,9 +35,9 @@ pdngen
 # wide-line spacing
 # The straps that pdngen adds for rails cut short by a block can land 4.34 um
 # from a regular TopMetal2 strap, below the 5.0 um that the kit asks beside a
-# line over 2.5 um wide (TM2.bR). Such a strap is removed with its vias and
-# its pin shape. The rails it served reach the grid along their own Metal1
-# past the block, which the grid check of the floorplan confirms.
+# line over 2.5 um wide (TM2.bR). Such a strap is removed with its pin shape
+# and the via stacks under it. The rails it served reach the grid along their
+# own Metal1 past the block, which the grid check of the floorplan confirms.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set strap_width [expr {round(8.0 * $micron)}]
@@ -72,12 +72,17 @@ foreach box $added {
   if { !$close } {
     continue
   }
-  foreach via [[$box getSWire] getWires] {
-    if { [$via isVia] } {
-      set xy [$via getViaXY]
+  foreach shape [[$box getSWire] getWires] {
+    if { $shape eq $box } {
+      continue
+    }
+    if { [$shape isVia] } {
+      set xy [$shape getViaXY]
       if { [lindex $xy 0] >= [$box xMin] && [lindex $xy 0] <= [$box xMax] && [lindex $xy 1] >= [$box yMin] && [lindex $xy 1] <= [$box yMax] } {
-        odb::dbSBox_destroy $via
+        odb::dbSBox_destroy $shape
       }
+    } elseif { [$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax] } {
+      odb::dbSBox_destroy $shape
     }
   }
   foreach bterm [[[$box getSWire] getNet] getBTerms] {

@@ -16,7 +16,10 @@ SYNTHESIS_LEFS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
 PLACE_DENSITY := 0.55
 
 # routing
-# The configuration buses run north and south along the partitions' pin
-# edges, and leave too few Metal2 tracks at the partition's adjustment.
+# The top's rows are filled to about 55 %, and its cells need less of Metal2
+# and Metal3 for pin access than the partition's. With 0.4 on both, global
+# routing kept 3 tracks of overflow at the edges of the configuration
+# regions, while detailed routing of the same layout ended with no
+# violations; at 0.3 both end clean.
 ROUTING_LAYERS := Metal2-TopMetal1
-GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.4 Metal3 0.4 Metal4-Metal5 0.15
+GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-Metal5 0.15
