@@ -202,13 +202,14 @@ reset-xcheck:
 SCAN_NETLIST ?= $(lastword $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v))
 SCAN_BLOCKS_wce_top := build/wce_position/6_final.v
 scan-shift:
-	scripts/scan_shift $(LEVEL) $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
+	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/scan_shift $(LEVEL) $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
 
 check-bad-inputs:
 	tests/scripts/floorplan_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/divider_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/reset_bad_input.sh
-	tests/scripts/scan_bad_inputs.sh
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/scan_bad_inputs.sh
+	tests/scripts/clock_tables_bad_input.sh
 
 # continuous integration: function at both levels, the partition through
 # global placement with its checks and equivalence, and the early constraint
@@ -284,3 +285,6 @@ clock-report: flat-parasitics
 
 check-flat-bad-inputs: flat-parasitics
 	$(FLAT_ENV) ROUTER_RUN="$(ROUTER_RUN)" tests/scripts/flat_bad_inputs.sh
+
+# hand-off views and deliverables
+include flow/handoff.mk
