@@ -76,12 +76,13 @@ export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_S
 export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR ROUTING_LAYERS
 export GLOBAL_ROUTE_ADJUSTMENTS
 
-.PHONY: synth floorplan place cts route finish views picture ci-flow equivalence clean-level tool-versions
+.PHONY: synth floorplan place cts route eco finish views picture ci-flow equivalence clean-level tool-versions
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 picture: $(BUILD)/$(LEVEL).png
@@ -104,7 +105,8 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flo
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS) $(GLOBAL_ROUTE_ADJUSTMENTS)))
-$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl),$(THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ROUTING_LAYERS)))
+$(eval $(call stamp,finish,$(BUILD)/5_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl flow/view_sdc.py,$(THREADS)))
 PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
 $(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
@@ -139,9 +141,14 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	$(call layout_stage,INPUT_DB=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1,flow/route.tcl,5_route)
 
+# the last changes on the routed database, routed again incrementally
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
+	$(call layout_stage,INPUT_DB=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1,flow/eco.tcl,5_eco)
+	@cat $(REPORTS)/5_eco_before.rpt $(REPORTS)/5_eco_after.rpt
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha
-	$(call layout_stage,INPUT_DB=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
+	$(call layout_stage,INPUT_DB=$(BUILD)/5_eco.odb CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1 || { tail -20 $(LOGS)/6_merge_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_merge_gds.log
@@ -210,6 +217,7 @@ check-bad-inputs:
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/reset_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/scan_bad_inputs.sh
 	tests/scripts/clock_tables_bad_input.sh
+	tests/scripts/top_floorplan_bad_input.sh
 
 # continuous integration: function at both levels, the partition through
 # global placement with its checks and equivalence, and the early constraint
@@ -237,11 +245,14 @@ signoff:
 	signoff run signoff/wce_top.toml -j $(THREADS) || failed="$$failed wce_top"; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
-	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \
+	$(MAKE) LEVEL=wce_top check-floorplan || failed="$$failed check-floorplan-top"; \
 	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \
 	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=build/wce_top/6_final.v || failed="$$failed scan-shift-top"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # flat timing and the clock report

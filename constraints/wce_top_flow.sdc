@@ -39,3 +39,17 @@ set_input_delay {*}$test_clock -max 16.0 $scan_inputs
 set_input_delay {*}$test_clock -min 0.0 $scan_inputs
 set_output_delay {*}$test_clock -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$test_clock -min 0.0 [get_ports scan_out*]
+
+# the functional mode's budgets of the chain ends as well
+# The sign-off modes time the scan ports in func at 40% of the clk_smp or
+# hclk period, since the chain ends are functional registers. Without these
+# lines the flow saw only the 16 ns of shift, and left a 2.9 mm path from the
+# end of chain 9 to scan_out[9] unrepaired.
+set_input_delay {*}$smp_clock -max 2.85 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_input_delay {*}$smp_clock -min 0.0 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_output_delay {*}$smp_clock -max 2.85 -add_delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$smp_clock -min 0.0 -add_delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$host_clock -max 8.0 -add_delay [get_ports {scan_in[10] scan_in[11]}]
+set_input_delay {*}$host_clock -min 0.0 -add_delay [get_ports {scan_in[10] scan_in[11]}]
+set_output_delay {*}$host_clock -max 8.0 -add_delay [get_ports {scan_out[10] scan_out[11]}]
+set_output_delay {*}$host_clock -min 0.0 -add_delay [get_ports {scan_out[10] scan_out[11]}]

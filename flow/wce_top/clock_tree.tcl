@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set trunk_stages 8
+set trunk_stages 4
 set trunk_cell sg13g2_buf_8
 
 proc pin_center { port } {
@@ -46,9 +46,10 @@ foreach port {clk_smp test_clk hclk} {
 
 # test_clk trunk to the hclk mux
 # The trunk runs along the channel between positions 1 and 2 to the hclk mux
-# at the east edge, in about a nanosecond at the slow corner. The hclk tree is
-# about as much shorter than the acquisition trees, so that in shift mode both
-# kinds of registers see test_clk at about the same time.
+# at the east edge, in four stages. The hclk tree is shorter than the
+# acquisition trees by more than the trunk takes, and the trunk is trimmed to
+# the built trees below, so that in shift mode both kinds of registers see
+# test_clk at about the same time.
 set mux [$block findInst u_clocks.u_hclk_mux.u_mux]
 set mux_input [$mux findITerm A1]
 lassign [pin_center test_clk] start_x start_y
@@ -100,3 +101,138 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: $divider divider registers on [$root getName]"
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# arrival of the rising clock edge at a pin, late, at the slow corner
+proc rise_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# chain end registers at the common leaf latency
+# The registers that enter and leave the partitions' chains sit beside the
+# partitions' east pins, far from every other clk_smp register of the top,
+# and the tree reached them through branches up to 0.7 ns later than the
+# rest. Each is moved up its own branch to the net whose arrival comes
+# nearest the mean of the top's other clk_smp registers, which the tree has
+# balanced with the partitions' registers.
+set_case_analysis 0 [get_ports test_mode]
+# clk_smp also reaches the divided trees through their clock gates, so their
+# registers are left out by name
+set divided [dict create]
+foreach pin [all_registers -clock {clk_half clk_qtr} -clock_pins] {
+  dict set divided [get_full_name $pin] 1
+}
+set others {}
+foreach pin [all_registers -clock clk_smp -clock_pins] {
+  if { [dict exists $divided [get_full_name $pin]] } {
+    continue
+  }
+  set name [get_full_name $pin]
+  if { ![regexp {^(scan_entry|scan_exit|u_clocks\.count)} $name] } {
+    lappend others [rise_arrival $pin]
+  }
+}
+set target [mean $others]
+puts [format "clock tree: chain end target %.3f ns from %d clk_smp registers" $target [llength $others]]
+foreach inst [$block getInsts] {
+  if { ![regexp {^scan_(entry|exit)_[0-9]+$} [$inst getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set arrival [rise_arrival [get_pins [$inst getName]/CLK]]
+  set net [$clock_pin getNet]
+  set best $net
+  set best_error [expr { abs($arrival - $target) }]
+  set driver [driver_of $net]
+  set leaf_arrival [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  for { set step 0 } { $step < 16 } { incr step } {
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" || [[$driver getInst] isDoNotTouch] } {
+      break
+    }
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if { $driver eq "" || [[$driver getInst] findITerm A] eq "NULL" } {
+      break
+    }
+    set estimate [expr { $arrival - $leaf_arrival + [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] }]
+    if { abs($estimate - $target) < $best_error } {
+      set best $net
+      set best_error [expr { abs($estimate - $target) }]
+    }
+  }
+  if { $best ne [$clock_pin getNet] } {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  puts [format "clock tree: %s at %.3f ns, on %s" [$inst getName] $arrival [$best getName]]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if { [regexp {^scan_(entry|exit)_[0-9]+$} [$inst getName]] } {
+    puts [format "clock tree: %s now at %.3f ns" [$inst getName] [rise_arrival [get_pins [$inst getName]/CLK]]]
+  }
+}
+unset_case_analysis [get_ports test_mode]
+
+# test_clk trunk trimmed to the acquisition trees
+# The hclk tree is shorter than the acquisition trees by an amount that only
+# the built trees show, so in shift its registers would see test_clk early.
+# Buffers go in at the end of the trunk, beside the hclk mux, one at a time
+# while each brings the two means closer.
+set host_pins [all_registers -clock hclk -clock_pins]
+set acquisition_pins [all_registers -clock {clk_smp clk_half clk_qtr} -clock_pins]
+set_case_analysis 1 [get_ports test_mode]
+proc trunk_gap {} {
+  set host [mean [lmap pin $::host_pins { rise_arrival $pin }]]
+  set acquisition [mean [lmap pin $::acquisition_pins { rise_arrival $pin }]]
+  return [expr { $acquisition - $host }]
+}
+set gap [trunk_gap]
+puts [format "clock tree: test_clk reaches the hclk registers %.3f ns before the acquisition registers" $gap]
+lassign [$mux getLocation] mux_x mux_y
+for { set stage 0 } { $stage < 6 } { incr stage } {
+  set net [$mux_input getNet]
+  $net setDoNotTouch false
+  set buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] test_clk_trim_${stage}_buffer]
+  set output [odb::dbNet_create $block test_clk_trim_$stage]
+  $output setSigType CLOCK
+  $mux_input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $mux_input connect $output
+  $buffer setLocation [expr { $mux_x - ($stage + 1) * 4000 }] $mux_y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set next [trunk_gap]
+  if { abs($next) >= abs($gap) } {
+    $mux_input disconnect
+    $mux_input connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $net setDoNotTouch true
+    break
+  }
+  $net setDoNotTouch true
+  $buffer setDoNotTouch true
+  $output setDoNotTouch true
+  set gap $next
+  puts [format "clock tree: trunk stage %d added, gap now %.3f ns" $stage $gap]
+}
+unset_case_analysis [get_ports test_mode]
+detailed_placement

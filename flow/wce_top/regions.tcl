@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_width 20.0
+set end_width 25.0
 
 # configuration registers beside their partition
 # Each position's host-side registers (about 220, with their clock gates)
@@ -8,7 +9,9 @@ set strip_width 20.0
 # near the register file at mid-height, and some 840 wires then run north and
 # south along the partitions' east edge. Each set goes into a region just
 # east of the strip beside its own partition, so that its wires cross the
-# channel straight. The regions are made after the scan flops have replaced
+# channel straight. The first 25 um past the strip are left to the chain end
+# registers, which regions of their own keep beside the partition's scan
+# pins, since regions may not overlap. The regions are made after the scan flops have replaced
 # the registers, since a replaced register leaves its group.
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -44,7 +47,7 @@ for { set index 0 } { $index < 4 } { incr index } {
   set members [lsort -unique $members]
 
   set box [$partition getBBox]
-  set x_low [expr { [$box xMax] + round($strip_width * $dbu) }]
+  set x_low [expr { [$box xMax] + round(($strip_width + $end_width) * $dbu) }]
   set region [odb::dbRegion_create $block position${index}_host]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x_low [expr { [$box yMin] + round(10.0 * $dbu) }] \

@@ -111,7 +111,9 @@ puts $report "chain index instance x_um y_um"
 
 # partition chains
 # chain 2P+C runs through chain C of position P, entered and left through a
-# register of the top on the clk_smp root beside the partition's scan pins
+# register of the top on the clk_smp root beside the partition's scan pins,
+# just past the 20 um strip that the floorplan keeps free of cells
+set strip [expr { 21 * $dbu }]
 set clock [[[$block findInst u_clocks.u_smp_mux.u_mux] findITerm X] getNet]
 proc end_register { name clock input location } {
   set block [ord::get_db_block]
@@ -133,14 +135,38 @@ proc end_register { name clock input location } {
   return $inst
 }
 
+# a partition's end registers and their ties stay beside its scan pins, in a
+# region just past the strip
+proc keep_beside { name insts } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_values {}
+  set y_values {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend x_values $x
+    lappend y_values $y
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [tcl::mathfunc::min {*}$x_values] [expr { [tcl::mathfunc::min {*}$y_values] - 10 * $dbu }] \
+    [expr { [tcl::mathfunc::max {*}$x_values] + 20 * $dbu }] [expr { [tcl::mathfunc::max {*}$y_values] + 10 * $dbu }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+    $group addInst [$block findInst [$inst getName]_tie]
+  }
+}
+
 for { set position 0 } { $position < 4 } { incr position } {
   set partition [$block findInst u_position$position]
+  set ends {}
   for { set chain 0 } { $chain < 2 } { incr chain } {
     set index [expr { 2 * $position + $chain }]
     set partition_in [$partition findITerm "scan_in\[$chain\]"]
     set partition_out [$partition findITerm "scan_out\[$chain\]"]
     set box [$partition_in getBBox]
-    set location [list [expr { [$box xMax] + 2 * $dbu }] [$box yMin]]
+    set location [list [expr { [$box xMax] + $strip }] [$box yMin]]
 
     set entry [end_register scan_entry_$index $clock [port_net "scan_in\[$index\]"] $location]
     release $partition_in
@@ -152,14 +178,16 @@ for { set position 0 } { $position < 4 } { incr position } {
       $partition_out connect $chain_out
     }
     set box [$partition_out getBBox]
-    set location [list [expr { [$box xMax] + 2 * $dbu }] [$box yMin]]
+    set location [list [expr { [$box xMax] + $strip }] [$box yMin]]
     set exit [end_register scan_exit_$index $clock $chain_out $location]
     drive_port "scan_out\[$index\]" [[$exit findITerm Q] getNet]
 
     puts $report "$index 0 scan_entry_$index"
     puts $report "$index 1 u_position$position/scan_in\[$chain\]"
     puts $report "$index 2 scan_exit_$index"
+    lappend ends $entry $exit
   }
+  keep_beside u_position${position}_scan_ends $ends
 }
 
 # top chains by location

@@ -20,6 +20,8 @@ PLACE_DENSITY := 0.55
 # and Metal3 for pin access than the partition's. With 0.4 on both, global
 # routing kept 3 tracks of overflow at the edges of the configuration
 # regions, while detailed routing of the same layout ended with no
-# violations; at 0.3 both end clean.
+# violations. With 0.3 there, one Metal4 edge stayed a track over where the
+# delay chains of the clk_qtr tree cross the mouth of a channel; 0.1 on
+# Metal4 and Metal5 leaves no overflow, and detailed routing stays clean.
 ROUTING_LAYERS := Metal2-TopMetal1
-GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-Metal5 0.15
+GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-Metal5 0.1
