@@ -57,8 +57,12 @@ proc run_checks {} {
     error "$source holds no design"
   }
   set level [$block getName]
+  if { $level eq "wce_top" } {
+    run_top_checks $block $source
+    return
+  }
   if { $level ne "wce_position" } {
-    error "$source holds $level, not the partition wce_position"
+    error "$source holds $level, not wce_position or wce_top"
   }
   set die [$block getDieArea]
   set core [$block getCoreArea]
@@ -566,6 +570,83 @@ proc routed_layers { path top_level } {
     error "$path has no NETS section"
   }
   return [list $count $high]
+}
+
+# the top: partitions in one column on whole rows, channels, outline
+proc run_top_checks { block source } {
+  set die [$block getDieArea]
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  puts "layout  $source"
+  puts [format "die     %.2f x %.2f um" $die_width $die_height]
+
+  set rows [$block getRows]
+  if { ![llength $rows] } {
+    error "$source has no rows"
+  }
+  set row_height [microns [[[lindex $rows 0] getSite] getHeight]]
+  set row_origin [microns [[$block getCoreArea] yMin]]
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "wce_position" } {
+      lappend partitions [list [microns [[$inst getBBox] yMin]] $inst]
+    }
+  }
+  if { [llength $partitions] != 4 } {
+    error "[llength $partitions] partitions placed, four expected"
+  }
+  set partitions [lsort -real -index 0 $partitions]
+
+  # one column, each partition on a row edge, all in R0
+  set faults {}
+  set x [[[lindex $partitions 0 1] getBBox] xMin]
+  foreach item $partitions {
+    set inst [lindex $item 1]
+    if { [[$inst getBBox] xMin] != $x } {
+      lappend faults "[$inst getName] is not in the column at x [format %.2f [microns $x]]"
+    }
+    if { [$inst getOrient] ne "R0" } {
+      lappend faults "[$inst getName] is [$inst getOrient], not R0"
+    }
+    set rows_up [expr { ([lindex $item 0] - $row_origin) / $row_height }]
+    if { abs($rows_up - round($rows_up)) > 1e-6 } {
+      lappend faults [format "%s starts %.3f rows above the core, not on a row edge" [$inst getName] $rows_up]
+    }
+  }
+  verdict "partitions in one column in R0 on row edges" $faults
+
+  # channels of at most 40 um, pitch an even number of rows
+  set faults {}
+  set widths {}
+  for { set index 1 } { $index < 4 } { incr index } {
+    set lower [[lindex $partitions [expr { $index - 1 }] 1] getBBox]
+    set upper [[lindex $partitions $index 1] getBBox]
+    set channel [microns [expr { [$upper yMin] - [$lower yMax] }]]
+    set pitch [expr { [microns [expr { [$upper yMin] - [$lower yMin] }]] / $row_height }]
+    lappend widths [format %.2f $channel]
+    if { $channel > 40.0 + 1e-6 } {
+      lappend faults [format "channel below %s is %.2f um, over 40 um" [[lindex $partitions $index 1] getName] $channel]
+    }
+    if { abs($pitch - round($pitch)) > 1e-6 || round($pitch) % 2 != 0 } {
+      lappend faults [format "pitch below %s is %.3f rows, not an even whole number" [[lindex $partitions $index 1] getName] $pitch]
+    }
+  }
+  puts "channels [join $widths {, }] um"
+  verdict "channels of at most 40 um, pitch an even number of rows" $faults
+
+  # outline
+  set faults {}
+  set area [expr { $die_width * $die_height }]
+  set aspect [expr { $die_height / $die_width }]
+  puts [format "outline %.0f um2, aspect %.3f" $area $aspect]
+  if { $area > 8600000.0 } {
+    lappend faults [format "die area %.0f um2 over 8,600,000" $area]
+  }
+  if { $aspect < 1.2 || $aspect > 1.4 } {
+    lappend faults [format "aspect %.3f outside 1.2 to 1.4" $aspect]
+  }
+  verdict "outline within 8,600,000 um2 and about 1.3:1" $faults
 }
 
 if { [catch { run_checks } message] } {

@@ -160,7 +160,9 @@ foreach source $sources {
 }
 out ""
 out "Arrival is the clock's rising edge at a register or memory clock pin, from the clock's source port, without derates."
-out "Skew of registers joined by a path takes the pairs of the $domain_paths worst setup and hold paths to each endpoint."
+out "Skew is the latest minus the earliest arrival over every register and memory clock pin of a clock, both levels"
+out "together. Skew of registers joined by a path, reported beside it, takes the pairs of the $domain_paths worst setup"
+out "and hold paths to each endpoint."
 out ""
 
 set missed {}
@@ -222,10 +224,11 @@ foreach tree [concat $trees [expr { $mode eq "shift" ? "test_clk" : "" }]] {
   out [format "  insertion delay  min %.3f  mean %.3f  max %.3f ns  (limit %.1f)  %s" [lindex $low 0] $mean [lindex $high 0] \
     $insertion_limit [expr { [lindex $high 0] > $insertion_limit ? "FAIL" : "pass" }]]
   out "    earliest [lindex $low 1], latest [lindex $high 1]"
-  out [format "  skew of registers joined by a path  %.3f ns  (limit %.1f)  %s" $related $skew_limit \
-    [expr { $related > $skew_limit ? "FAIL" : "pass" }]]
+  set spread [expr { [lindex $high 0] - [lindex $low 0] }]
+  out [format "  skew, latest minus earliest  %.3f ns  (limit %.1f)  %s" $spread $skew_limit \
+    [expr { $spread > $skew_limit ? "FAIL" : "pass" }]]
+  out [format "  skew of registers joined by a path  %.3f ns" $related]
   out "    $related_pair"
-  out [format "  skew, latest minus earliest  %.3f ns" [expr { [lindex $high 0] - [lindex $low 0] }]]
   if { [llength $root_times] } {
     out [format "  %d registers at the root, %.3f to %.3f ns, not counted above; their widest pair %.3f ns" \
       [llength $root_times] [tcl::mathfunc::min {*}$root_times] [tcl::mathfunc::max {*}$root_times] $root_related]
@@ -235,10 +238,10 @@ foreach tree [concat $trees [expr { $mode eq "shift" ? "test_clk" : "" }]] {
   if { [lindex $high 0] > $insertion_limit } {
     lappend missed "insertion delay of $tree"
   }
-  if { $related > $skew_limit } {
+  if { $spread > $skew_limit } {
     lappend missed "skew within $tree"
   }
-  lappend summary [format "%s %.2f/%.2f" $tree [lindex $high 0] $related]
+  lappend summary [format "%s %.2f/%.2f/%.2f" $tree [lindex $high 0] $spread $related]
 }
 
 # arrival at inter-domain registers
@@ -345,4 +348,4 @@ if { [llength $missed] } {
   puts "$check $mode $corner: FAIL [join $missed {, }]"
   exit 1
 }
-puts "$check $mode $corner: PASS insertion/skew [join $summary {, }] ns, [llength $table] inter-domain rows"
+puts "$check $mode $corner: PASS insertion/skew/joined-pair skew [join $summary {, }] ns, [llength $table] inter-domain rows"
