@@ -283,7 +283,9 @@ The divider and clock muxes sit at the clk_smp pin at the west edge, mid-height.
    * - clk_half or clk_qtr against clk_smp at crossing registers, memory clock pins included
      - 0.45 target, 0.6 limit
 
-Skew and insertion delay are measured flat across the levels, in both modes and at the slow and fast corners, by the project's own script, which also writes the report of clock arrival at every inter-domain register. The kit's memories have fast views at -55 C only, so the fast corner combines -40 C cells with -55 C memories.
+Skew and insertion delay are measured flat across the levels, in both modes and at the slow and fast corners, by the project's own script, which also writes the report of clock arrival at every inter-domain register. Skew is the latest minus the earliest arrival over every register and memory clock pin of a clock, both levels together. The divider's registers, which are clocked at the root by design, are listed apart. The kit's memories have fast views at -55 C only, so the fast corner combines -40 C cells with -55 C memories.
+
+The tree builder balances the top's registers with the partitions' registers through their views, but the registers that enter and leave the partitions' chains stand alone beside the partitions' east pins, far from any other clk_smp register of the top, and were reached up to 0.6 ns late. Each is therefore moved along its own branch to the net whose arrival comes nearest the mean of the top's clk_smp registers, once after the tree on estimated wires and again in the ECO stage on extracted wires. The ``test_clk`` trunk has four stages, shorter than the hclk tree needs, and the ECO stage adds buffers beside the hclk mux while each brings the mean ``test_clk`` arrival at the hclk registers closer to that at the acquisition registers.
 
 Floorplan
 ---------
@@ -305,6 +307,30 @@ Floorplan
      - the three rings in one row along the north edge, pins facing south, gate voltage, drain voltage and drain current from west to east; correction and trigger in the west third, packer and extraction in the middle, selector and bridges in the east third
 
 The partition is sized at 53% utilization, counting standard cells, taps and memories over the core. The three rings take 3 x 57,521 um2, or 0.173 mm2. The first cut assumes 0.35 mm2 of cells after the tree and repair, so the core is (0.35 + 0.173) / 0.53 = 0.99 mm2, which 1,390 x 715 um gives. Four partitions stacked with three 40 um channels are 4 x 715 + 3 x 40 = 2,980 um tall, which leaves 45 um at each end of a 3,070 um die. The banks are 784.48 um wide, so the east region of 885 um holds them with 100 um to spare.
+
+The floorplan as built differs from the first cut where the synthesized sizes and the rows demand it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - as built (um)
+   * - partition die
+     - 1,603.2 by 778.68, 206 rows of 3.78 um with a core of 200 rows
+   * - partition pitch
+     - 816.48, 216 rows, an even number, so that every partition meets the top's rails in the same order
+   * - channels between partitions
+     - 37.8, 10 rows, kept free of logic by soft blockages and left to the clock branch, the test_clk trunk and repair buffers
+   * - top die
+     - 2,573.28 by 3,315.06 (1.29:1), 8.53 mm2 against the outline goal of 8.6 mm2
+   * - strip east of the partitions
+     - 20 wide along the partitions' east pins, free of cells
+   * - chain end registers
+     - a region of 20 by the span of a partition's scan pins, just past the strip
+   * - host-side registers of position P
+     - a region 150 wide east of the chain end registers, level with partition P, holding the 222 registers that drive its ``cfg_`` and ``rd_`` pins and their clock gates
+
+The partition's height was chosen so that the pitch of the column lands on whole rows under the 40 um channel limit. With 780 um and a pitch rounded up to 217 rows the channels were 40.26 um. The host-side registers are placed by position because every ``cfg_`` bit also runs to the read-back multiplexer near the register file. Left to the placer, the registers gathered at mid-height and some 840 wires ran north and south along the partitions' east edge, which overflowed global routing at the mouth of the channel between positions 1 and 2.
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with their supply pins on TopMetal1. The top joins them from TopMetal2. TopMetal2 alone cannot reach the top's own rows, since its straps run parallel to the Metal1 rails. In its own regions the top therefore has Metal1 rails, vertical TopMetal1 straps and Metal5 straps across the memories' Metal4 supply pins, all joined to horizontal TopMetal2 straps. The static IR-drop limit of 2.5% per rail is shared out as 1.5% inside a partition and 1.0% in the top, since the drops of the two levels add.
 
