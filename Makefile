@@ -166,6 +166,15 @@ $(BUILD)/$(LEVEL).png: $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$@ \
 	openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# congestion map of the placed layout, from a global route with the flow's
+# layers and adjustments; the heat map needs a running GUI, here on a virtual
+# display (Debian's xvfb)
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/3_place.odb
+	xvfb-run -a env QT_QPA_PLATFORM=xcb DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/$(LEVEL)_congestion.png IMAGE_WIDTH=700 \
+	openroad -gui -no_init -no_splash -threads $(THREADS) flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1
+	@grep -A12 'Final congestion report' $(LOGS)/congestion_picture.log | tail -3
+
 # the partition through global placement, with the checks that a placed
 # layout must pass
 ci-flow: $(BUILD)/3_place.odb
