@@ -2406,8 +2406,11 @@ module wce_tb;
       stop_on_errors();
     join_none
 
-    // both resets together, at their minimum lengths only where the run tests a random start
-    #(3.3);
+    // Both resets together, at their minimum lengths only where the run tests a random start.
+    // They are asserted after 300 ns of running clocks, so that reset synchronizers whose
+    // outputs start low from a random state have shifted in ones first. Their assertion is
+    // then an edge on every internal reset net as well.
+    #(303.3);
     if (test_name == "both_resets") begin
       fork
         host_reset_low(4);
