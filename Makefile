@@ -227,6 +227,7 @@ check-bad-inputs:
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/scan_bad_inputs.sh
 	tests/scripts/clock_tables_bad_input.sh
 	tests/scripts/top_floorplan_bad_input.sh
+	tests/scripts/timing_agreement_bad_input.sh
 
 # continuous integration: function at both levels, the partition through
 # global placement with its checks and equivalence, and the early constraint
@@ -308,3 +309,4 @@ check-flat-bad-inputs: flat-parasitics
 
 # hand-off views and deliverables
 include flow/handoff.mk
+include flow/agreement.mk

@@ -7,6 +7,15 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/5_eco_before.spef
 read_spef $::env(BUILD)/5_eco_before.spef
+
+# constraints again, so that port budgets count from the register nearest
+# the mean arrival on the extracted wires, as sign-off reads them
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs -no_clocks]
+  unset_output_delay -clock $clock [all_outputs]
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3 > $::env(REPORTS)/5_eco_before.rpt
 report_worst_slack -min -digits 3 >> $::env(REPORTS)/5_eco_before.rpt
 
