@@ -245,14 +245,19 @@ ci:
 	signoff run signoff/wce_top.toml --early build/wce_top/1_synth.v -D position_libs=$(CI_OUT)/no_views -j $(THREADS) --out $(CI_OUT)/wce_top_early
 
 # every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks; every step runs, and the target fails if any failed
+# project's own checks; every step runs, and the target fails if any failed.
+# Each sign-off run records its figures, and a recording run writes only its
+# own level, so the partition's rows are kept aside and merged back.
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=wce_position finish views picture
 	$(MAKE) LEVEL=wce_top finish picture
 	failed=""; \
-	signoff run signoff/wce_position.toml -j $(THREADS) || failed="$$failed wce_position"; \
-	signoff run signoff/wce_top.toml -j $(THREADS) || failed="$$failed wce_top"; \
+	signoff run signoff/wce_position.toml -j $(THREADS) --record || failed="$$failed wce_position"; \
+	cp runs/signoff.csv build/signoff_record_wce_position.csv; \
+	signoff run signoff/wce_top.toml -j $(THREADS) --record || failed="$$failed wce_top"; \
+	{ grep -v '^wce_position,' runs/signoff.csv; grep '^wce_position,' build/signoff_record_wce_position.csv; } > build/signoff_record.csv; \
+	mv build/signoff_record.csv runs/signoff.csv; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \
