@@ -38,7 +38,9 @@ MACRO_GDS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 TOP := $(LEVEL)
 DESIGN := designs/$(LEVEL).json
 SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
-SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_flow.sdc constraints/$(LEVEL).sdc))
+# set, not defaulted, since the sign-off target's levels inherit the exported
+# value of the level that called them
+SDC := $(firstword $(wildcard constraints/$(LEVEL)_flow.sdc constraints/$(LEVEL).sdc))
 HOLD_MODE_SDCS ?= $(wildcard constraints/$(LEVEL)_shift.sdc)
 SDC_FILES := $(SDC) $(shell sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $(SDC))
 BLACKBOXES_wce_top := wce_position
