@@ -213,7 +213,7 @@ A bank has one port and serves one access a clk_qtr cycle, a fit read first. The
 
 When segments arrive faster than the fit takes them, complete slots collect in the banks, eight a position. A position whose bank has no free slot finds ``seg_ready`` low at the start of its next packet. It then holds the packet in its frozen rings and does not re-arm until the last link word is accepted, so edges that come in that time are not captured. A position therefore holds at most nine accepted segments, eight in slots and one in its rings. An accepted segment is never dropped. The fit serves the positions with complete slots in round-robin order, so while every bank holds a slot each position gets one segment every 4 x 128 = 512 clk_qtr cycles (14.6 us). When the FIFO is full, the formatter stalls, then the fit, the banks fill, the links stop and the positions do not re-arm, so no result is dropped.
 
-The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the mean clk_qtr cycles between successive records after the first, and its limit is 128 / ``FIT_LANES`` clk_qtr cycles a segment. The workload offers segments faster than one lane takes them, so the figure measures the fit's own rate.
+The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the clk_qtr cycles between successive records as the least-squares slope of their arrival times against their order, and its limit is 128 / ``FIT_LANES`` clk_qtr cycles a segment. The workload offers segments faster than one lane takes them, so the figure measures the fit's own rate.
 
 Interfaces and budgets
 ----------------------

@@ -1135,6 +1135,11 @@ module wce_tb;
   task automatic run_workload();
     real first;
     real figure;
+    real slope;
+    real sum_index;
+    real sum_time;
+    real sum_square;
+    real sum_product;
     int  count;
     int  span;
     load_case("workload");
@@ -1151,16 +1156,28 @@ module wce_tb;
       fail($sformatf("workload gave %0d records, too few to measure", count));
       return;
     end
-    // Arrivals are seen on hclk edges, and 7 clk_qtr cycles are 10 hclk
-    // cycles, so records 128 clk_qtr cycles apart fall on the same hclk phase
-    // only every seventh record. The span is therefore a whole number of
-    // seven-record groups where there are enough.
-    span = count - 1;
-    if (span >= 7)
-      span = span - (span % 7);
+    // Arrivals are seen on hclk edges, 20 ns apart, and the bench's clk_smp
+    // of 7.143 ns drifts against hclk, so the first and last arrivals alone
+    // resolve only one hclk period over the span (0.014 cycles at 56
+    // records). The figure is the least-squares slope of arrival against
+    // record number, over every record.
     first = arrival_time[0];
-    figure = (arrival_time[span] - first) / real'(span) / (4.0 * smp_period);
+    sum_index = 0.0;
+    sum_time = 0.0;
+    sum_square = 0.0;
+    sum_product = 0.0;
+    for (int index = 0; index < count; index++) begin
+      sum_index += real'(index);
+      sum_time += arrival_time[index] - first;
+      sum_square += real'(index) * real'(index);
+      sum_product += real'(index) * (arrival_time[index] - first);
+    end
+    slope = (real'(count) * sum_product - sum_index * sum_time) / (real'(count) * sum_square - sum_index * sum_index);
+    figure = slope / (4.0 * smp_period);
+    span = count - 1;
     $display("FIGURE fit_cycles_per_segment %0.2f", figure);
+    note($sformatf("workload: first to last record %0.3f clk_qtr cycles a segment",
+                   (arrival_time[span] - first) / real'(span) / (4.0 * smp_period)));
     note($sformatf("workload: %0d records, %0d %0d %0d %0d triggers", count,
                    trigger_count[0], trigger_count[1], trigger_count[2], trigger_count[3]));
   endtask
