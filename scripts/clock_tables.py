@@ -87,6 +87,9 @@ def widest(report):
         key = tuple(sorted((row[1], row[3])))
         entry = pairs.setdefault(key, {"rows": 0, "widest": None})
         entry["rows"] += 1
+        # the divider's registers at the root are listed apart, as the clock report lists them
+        if row[7] == "root":
+            continue
         if row[6] and (entry["widest"] is None or abs(float(row[6])) > abs(float(entry["widest"][6]))):
             entry["widest"] = row
     return pairs
