@@ -1,52 +1,57 @@
 # Bosten-WCE
 
-Bosten-WCE is the switching-transient capture and characterization engine of a gate-driver evaluation instrument, in IHP SG13G2. Four identical partitions (`wce_position`) each take the gate voltage, drain voltage and drain current of one device under test as 16-bit samples at 140 MS/s, correct offset and gain, trigger on a switching edge, keep a 256-sample window of each channel in SRAM, and measure overshoot, 10/90% edge times and switching energy. The top (`wce_top`) fits a second-order linear predictor to 128 samples of the ringing after each edge and returns 8-word records on a 32-bit stream on the host clock, with an AHB-Lite slave for configuration. The design has 17 SRAMs and is built for sign-off at 140 MHz in a functional and a scan shift mode.
+Bosten-WCE is the switching-transient capture and characterization engine of a gate-driver evaluation instrument, in IHP SG13G2. Four identical partitions (`wce_position`) each take the gate voltage, drain voltage and drain current of one device under test as 16-bit samples at 140 MS/s, correct offset and gain, trigger on a switching edge, keep a 256-sample window of each channel in SRAM, and measure overshoot, 10/90% edge times and switching energy. The top (`wce_top`) fits a second-order linear predictor to 128 samples of the ringing after each edge and returns 8-word records on a 32-bit stream on the host clock, with an AHB-Lite slave for configuration. The design has 17 SRAMs and is signed off at 140 MHz in a functional and a scan shift mode.
 
-![wce_top after routing](doc/images/wce_top.png)
+![wce_top after routing: partitions, memories, the top's logic by hierarchy and the clock trunk](doc/images/wce_top_small.png)
 
-The specification is in `doc/` (start with `doc/specification.rst`, then `doc/interface.rst`), the design review in `doc/design_review.rst`, the integration notes in `doc/integration.rst`, and the record of the runs in `runs/`.
+The picture is the top's final layout, drawn by `make picture-small`. The full layout (`doc/images/wce_top.png`), the partition (`doc/images/wce_position.png`), the pin map (`doc/images/wce_top_pins.png`) and the congestion map of the placed top (`doc/images/wce_top_congestion.png`) are beside it. The specification is in `doc/` (start with `doc/specification.rst`, then `doc/interface.rst`), the design review in `doc/design_review.rst`, the integration notes in `doc/integration.rst`, and the record of the runs in `runs/`.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of commit d0b0fcc (`wce_position`, layout unchanged since) and commit 6e0c422 (`wce_top`), and from the project's own checks on those layouts; `runs/` gives each run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (`runs/11_clean_signoff.rst`), unless the row names another run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | result |
 |---|---|---|---|
-| sign-off command, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
+| sign-off command, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
 | sign-off command, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
-| clk_smp, clk_half, clk_qtr, hclk, test_clk | 140, 70, 35, 50, 25 MHz | setup +0.661 ns (partition), +0.134 ns (top); hold +0.079, +0.130 ns | met |
-| flat timing across both levels | no negative slack | hold -0.021 ns in shift at the fast corner (4 endpoints); port setup -0.215 ns on the view at the slow corner | open |
+| clk_smp, clk_half, clk_qtr, hclk, test_clk | 140, 70, 35, 50, 25 MHz | setup +0.581 ns (partition), +1.873 ns (top); hold +0.097, +0.128 ns | met |
+| flat timing across both levels | no negative slack | worst setup +0.495 ns (func, slow), worst hold +0.042 ns (ports on the view, shift, fast) | met |
 | trigger latency | at most 7 clk_smp cycles | 6, asserted in every bench run | met |
 | west and east port budgets | 3.2 / 2.9 ns; 9 / 8 ns | met in the top's timing, and the clocks check holds the port registers to their window | met |
-| insertion delay, every clock | at most 5.1 ns | 3.77 ns (clk_smp, slow corner) | met |
-| skew within a domain | 0.6 ns | clk_smp 0.602 ns between one scan end register and a partition register; others at most 0.29 ns | open |
-| divided clocks against clk_smp at crossing registers | 0.6 ns | 0.41 ns | met |
-| partition utilization | 53% | 52.0% | met |
-| top aspect | about 1.3:1 | 2,573 x 3,330 um, 1.29:1 | met |
-| channels between partitions | at most 40 um | 40.26 um | open |
-| static IR drop | 2.5%, shared 1.5% partition and 1.0% top | 0.05% and 0.13%, fed over every supply pin | met |
-| sustained throughput | at most 128 clk_qtr cycles a segment | 128.01 (`FIT_LANES` = 1), bench run `test=workload` of the sign-off command's function checks on the one-lane RTL | met |
-| cells | 16,000 a partition, 16,000 top | 19,274 and 38,358 synthesized (within the limits files' bar of 48,000) | plan corrected |
-| DRC and LVS | no marker, no waiver | none at either level (main rules; the extra rules were not run on the top) | met |
+| insertion delay, every clock | at most 5.1 ns | 3.60 ns (clk_smp and clk_half, slow corner) | met |
+| skew within a domain, every sink of both levels | 0.6 ns (plan 0.45) | 0.47 ns (clk_smp and test_clk, slow corner), joined pairs 0.35 ns | met |
+| divided clocks against clk_smp at crossing registers | 0.6 ns | 0.40 ns | met |
+| partition outline | at most 1,260,000 um2, 53% utilization | 1,603.2 x 778.68 um, 1,248,400 um2, cells and memories 52.0% of the core | met |
+| top outline and aspect | at most 8,600,000 um2, about 1.3:1 | 2,573.28 x 3,315.06 um, 8,530,600 um2, 1.29:1 | met |
+| channels between partitions | at most 40 um | 37.8 um, 216-row pitch | met |
+| global routing of the top before detailed routing | no overflow | 0, and no detailed-routing violation | met |
+| static IR drop | 2.5%, shared 1.5% partition and 1.0% top | 0.043% and 0.107%, fed over every supply pin | met |
+| sustained throughput | at most 128 / `FIT_LANES` clk_qtr cycles a segment, `FIT_LANES` = 1 | 128.00 (least-squares over 56 records) | met |
+| cells | 16,000 a partition, 16,000 top, corrected in run 1 | 19,274 and 34,923 synthesized (within the limits files' bar of 48,000) | plan corrected |
+| DRC and LVS | no marker, no waiver | none at either level with the kit's main rules | met |
+| the kit's full DRC deck, extra and density rules, on the top's GDS | no marker | 1,246 markers: minimum densities on every metal and Activ (no fill; Metal5 7.2% against 35%), and 1,024 off-grid Metal1 pins inside a kit memory (run 12) | open |
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS. The design is not signed off yet, because the project's own flat timing and clock report, and the channel width, miss their targets on the same layouts. They stand in `signoff/pending` with their figures.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
-Open:
+Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (design review, closure rows C1 to C7, and `runs/09_closure.rst`): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
 
-- Flat timing: a hold miss of 21 ps in shift at the fast corner, on four configuration bits that cross from the top's register file into a partition, and a port setup miss of 0.215 ns as the top is timed on the partition's view with the flow's own extraction. The same layout passes the sign-off command's timing with +0.134 ns. The layout before the partition's views were rewritten passed every case. No ECO has been made yet.
-- Clock skew: clk_smp reaches 0.602 ns against 0.6 ns between the scan end register `scan_exit_2`, placed at a top tree leaf, and the last register of a partition chain.
-- Channels of 40.26 um against 40 um: the partitions' pitch is rounded up to whole rows. Rounding down (36.48 um channels) cut a VSS rail off the grid at the floorplan, so that change was not kept.
-- The top's global routing ends with an overflow of 12 to 14 at the mouth of the channel between positions 1 and 2, where the configuration buses run; detailed routing ends with no marker.
-- Mutant survivors (the bars were met at both levels with two lanes). After the bench revision that followed those runs, with two lanes, the top's first draw caught 26 of 30 over all modules and 20 of 20 in control logic, and a second draw (`--seed 2`) 27 of 30 and 20 of 20. The four survivors of the first draw show nothing at a port: lost resets on `trig`, the ring's oldest address and the lead line are each overwritten before anything reads them, and `fifo_write` stuck at 1 in the formatter's ready logic is equivalent, since the word count reaches 7 only while a record is written. The partition's draw with that bench left two control survivors, a lost reset on `u_selector.seg_last` and `u_config.copy` stuck at 1 in the path of the gain copy. The host reset run now also resets the registers while position 1, whose drain voltage and current gains differ from 1.0, is capturing, and its record catches the copy mutant; at one lane the partition's draw catches 30 of 30 and 19 of 20. The lost reset on `seg_last` cannot be caught from the top's ports. The selector loads `seg_last` with every word it presents and the writer reads it only with `seg_valid`, so the mutant differs only while `seg_valid` is low; only a bench of the partition alone could see it. The whole sign-off runs above used the bench before that revision. At one lane, bench and coverage pass at both levels (99.5% of lines and 99.0% of branches at the top, 99.6% and 99.6% in the partition) and mutants pass in the partition; the top's mutants check fails on a random start (see below), and gatesim was not rerun.
-- The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports: a ring read needs the ARM bit at 0 and holds the bus until it is answered, and the ARM bit cannot be set again until the acknowledge has fallen. The interface specification gives the argument, and the selector's branch for it is excluded from coverage at both levels with that reason. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
-- Gate-level runs from random starts pass every start that the sign-off command draws. Further random starts of the RTL bench (seeds 32 and 33 of 40 with random initialization) still fail: clk_half and clk_qtr registers whose reset starts low see no reset edge while their clock is stopped, so the result FIFO can present records right after reset. In silicon the asynchronous clear acts on its level (the specification's section on resets gives the argument for a power-up); in simulation it stays listed. At `FIT_LANES` = 1 the top's mutants check meets the same failure in its run with no mutant on (`test=both_resets`, random initialization, a record of position 3 presented 304 ns into the run before any arm), so that check fails at the top.
-- The fast corner combines -40 C cells with the kit's -55 C memory views, and the kit's extra DRC rules and density were not run on the top.
+Open and weak:
 
-RTL freeze is declared at commit 6e0c422. A later RTL change needs a reason from a report, a review or a failing test.
+- Density: the kit's full deck, run outside the sign-off command on the top's GDS (`runs/12_release.rst`), fails every minimum density rule, global (Metal1 to Metal5 from 7.2% to 23.7% against 35%, TopMetal1 10.5% against 25%, Activ 31.4% against 35%) and in 800 um windows, because neither level inserts fill. No spacing, width or enclosure rule of that deck fails on the design's shapes. Its other 1,024 markers are Metal1 pin shapes off the 5 nm grid inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. That run took the top's GDS of run 10, which differs from run 11's only in the chain end registers' clock connections; a run on run 11's GDS was started and is not recorded.
+- The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (output hold in shift, `runs/timing_agreement.rst`). Between registers the two agree within 0.064 ns. The rest of the port offset was not traced to its end; the flow errs on the safe side there.
+- Mutant survivors: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top, whose bench is the partition's bench. At the top, lost resets on `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
+- The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
+- The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge, and reset synchronizers that start low from a random state would otherwise never fall. From random starts the design is then cleared in every run (480 of 480 starts, 40 seeds of each of the twelve runs, on the bench just before its throughput figure became a least-squares slope; the reset sequence is the same). The specification's section on resets argues that a real power-up does not reach the earlier failing state; no simulation with a level-sensitive clear was made.
+- The fast corner combines -40 C cells with the kit's -55 C memory views.
+- The equivalence check of the sign-off command rests 219 of 12,088 compare points of the partition on 20,000 random cycles rather than a proof.
 
-The project's own checks, all on the layouts above: `make flat-timing` (fails as listed), `make clock-report` (fails as listed, and writes the report of clock arrival at every inter-domain register), `make divider-sim` (pass: clk_half and clk_qtr rise only with clk_smp after reset and after shift, from all four divider states), `make reset-xcheck` (pass), `make check-floorplan` (pass), `make scan-shift` at both levels (pass, the partition's two chains and the top's twelve). Each was seen to fail on the bad inputs in `tests/scripts/`.
+## Release
+
+The release bars of the sign-off command pass at both levels on the layouts of run 11 (`signoff run --release`, `runs/12_release.rst`), but the design is not released as 1.0. The missing step is fill: the kit's density minimums hold it back, with Metal5 at 7.2% of the die against a minimum of 35% as the widest gap. Commit 8168cc3 is the candidate, whose layouts and views the records describe; the commits after it change only documents, records, the pictures' generators and the summary of the clock-arrival tables.
+
+RTL freeze is declared at commit 6e0c422. The only RTL change since is `FIT_LANES` = 1 (commit e5ad090), which the specification's rule for the lane count gives.
 
 ## Building and testing
 
@@ -54,9 +59,11 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's function checks (bench, coverage, mutants) at both levels, takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off of each level and the project's own checks. Each stage of the flow is redone only when the content of its inputs changes. `make LEVEL=wce_position finish views` and `make LEVEL=wce_top finish` build the hand-off views (GDS, LEF, Liberty, netlist and SDC; the SPEF comes from the sign-off run).
+It runs the sign-off command's function checks (bench, coverage, mutants) at both levels, takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
 
-The project needs the installed `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD, KLayout, Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. Everything that names those four tools is kept in `tools/`.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off of each level with `--record`, the project's own checks, the clock-arrival tables and the hand-off views, and fails if any step failed. `make handoff` writes the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, standalone SDC per mode, and a checksummed `MANIFEST`). Each stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`, with `LEVEL=wce_position` or `LEVEL=wce_top`) is redone only when the content of its inputs changes. `make timing-agreement`, `make picture-small`, `make pin-picture`, `make congestion-picture` and `make divider-waves` make the comparison table and the pictures in `runs/` and `doc/images/`.
+
+The project needs the installed `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD, KLayout, ImageMagick, Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The congestion picture also needs Debian's `xvfb`. Everything that names those four tools is kept in `tools/`.
 
 ## Repository
 
@@ -67,7 +74,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | vectors generated by `tests/cases/generate.py`, the fit's unit bench, bad inputs of the project's checks |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `tools/` | layout stages and level scripts; tool-specific files |
+| `flow/`, `tools/` | layout stages, the ECO stage and level scripts; tool-specific files |
 | `signoff/`, `designs/` | sign-off configurations, limits and design files |
-| `scripts/` | the project's own checks |
-| `doc/`, `runs/` | specification, interface, integration notes, design review; run table and records |
+| `scripts/` | the project's own checks, the hand-off writers and the picture generators |
+| `doc/`, `runs/` | specification, interface, integration notes, design review, clock-arrival tables; run table and records |
