@@ -20,10 +20,16 @@ done
 
 # bad layouts, each with one fault
 sed -E '/^    - u_ring1\.u_mem /s/\) N ;$/) FS ;/' $placed > $folder/ring_flipped.def
-sed -E '/^    - u_ring0\.u_mem /s/\( 91200 /( 1093920 /; t; /^    - u_ring2\.u_mem /s/\( 1093920 /( 91200 /' $placed > $folder/rings_swapped.def
-awk '/^    - clk_smp \+ NET/ { pin = 1 } pin && /\+ PLACED/ { sub(/\( 360 396900 \)/, "( 360 600060 )"); pin = 0 } { print }' $placed > $folder/clock_pin_high.def
-awk '/^    - seg_valid \+ NET/ { pin = 1 } pin && /\+ PLACED/ { sub(/\( 1604760 /, "( 360 "); pin = 0 } { print }' $placed > $folder/seg_valid_west.def
-sed -E '/^    - _15566_ sg13g2_nand2_1 /s/\( 1336800 419580 \)/( 552000 700000 )/' $placed > $folder/cell_in_halo.def
+# the edits read their coordinates from the layout, so that they follow a new floorplan
+ring_x() { sed -nE "s/^    - u_ring$1\.u_mem .* \( ([0-9]+) [0-9]+ \) N ;$/\1/p" $placed; }
+ring0_x=$(ring_x 0)
+ring2_x=$(ring_x 2)
+sed -E "/^    - u_ring0\.u_mem /s/\( $ring0_x /( $ring2_x /; t; /^    - u_ring2\.u_mem /s/\( $ring2_x /( $ring0_x /" $placed > $folder/rings_swapped.def
+awk '/^DIEAREA/ { top = $8 } /^    - clk_smp \+ NET/ { pin = 1 } pin && /\+ PLACED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 360 " int(top * 0.77) " )"); pin = 0 } { print }' $placed > $folder/clock_pin_high.def
+awk '/^    - seg_valid \+ NET/ { pin = 1 } pin && /\+ PLACED/ { sub(/\( [0-9]+ /, "( 360 "); pin = 0 } { print }' $placed > $folder/seg_valid_west.def
+ring_y=$(sed -nE "s/^    - u_ring0\.u_mem .* \( [0-9]+ ([0-9]+) \) N ;$/\1/p" $placed)
+cell=$(sed -nE 's/^    - (\S+) sg13g2_nand2_1 \+ PLACED .*/\1/p' $placed | head -1)
+sed -E "/^    - $cell sg13g2_nand2_1 /s/\( [0-9]+ [0-9]+ \)/( $((ring0_x - 20000)) $((ring_y + 20000)) )/" $placed > $folder/cell_in_halo.def
 sed -E 's/ \( u_extraction2\.scaled\\\[1\\\]\$_DFF_PP0_ SCD \)//' $placed > $folder/chain_cut.def
 awk '/^NETS/ { nets = 1 } nets && !done && /NEW Metal5/ { sub(/NEW Metal5/, "NEW TopMetal1"); done = 1 } { print }' $routed > $folder/wire_on_topmetal1.def
 
