@@ -45,11 +45,11 @@ Open and weak:
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
 - The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge, and reset synchronizers that start low from a random state would otherwise never fall. From random starts the design is then cleared in every run (480 of 480 starts, 40 seeds of each of the twelve runs, on the bench just before its throughput figure became a least-squares slope; the reset sequence is the same). The specification's section on resets argues that a real power-up does not reach the earlier failing state; no simulation with a level-sensitive clear was made.
 - The fast corner combines -40 C cells with the kit's -55 C memory views.
-- The equivalence check of the sign-off command rests 219 of 12,088 compare points of the partition on 20,000 random cycles rather than a proof.
+- The equivalence check of the sign-off command rests 219 of 12,088 compare points of the partition and 333 of 17,552 of the top on 20,000 random cycles rather than a proof.
 
 ## Release
 
-The release bars of the sign-off command pass at both levels on the layouts of run 11 (`signoff run --release`, `runs/12_release.rst`), but the design is not released as 1.0. The missing step is fill: the kit's density minimums hold it back, with Metal5 at 7.2% of the die against a minimum of 35% as the widest gap. Commit 8168cc3 is the candidate, whose layouts and views the records describe; the commits after it change only documents, records, the pictures' generators and the summary of the clock-arrival tables.
+The release bars of the sign-off command pass at both levels on the layouts of run 11 (`signoff run --release`, `runs/12_release.rst`), but the design is not released as 1.0. The missing step is fill: the kit's density minimums hold it back, with Metal5 at 7.2% of the die against a minimum of 35% as the widest gap. Commit 8168cc3 is the candidate, whose layouts and views the records describe; the commits after it change only documents, records, the pictures' generators, the summary of the clock-arrival tables and the floorplan check's bad inputs.
 
 RTL freeze is declared at commit 6e0c422. The only RTL change since is `FIT_LANES` = 1 (commit e5ad090), which the specification's rule for the lane count gives.
 
