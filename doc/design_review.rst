@@ -147,34 +147,34 @@ The layouts that first gave SIGNOFF PASS at both levels were checked flat across
      - The partition's timing views were written from its functional constraints, where the host-side inputs (``cfg_*``, ``rd_req``, ``rd_addr``) have no clock, so only 57 of 281 inputs had a hold arc. In shift those pins are ``test_clk`` paths, and flat timing missed hold by 21 ps into ``u_position1/u_config.gain`` while the top's own sign-off passed.
      - serious
      - The views' constraints time the host-side inputs against both clock pins, and every input except the clocks has setup and hold arcs. The top's constraints decide per mode which checks apply.
-     - flat timing, shift at the fast corner; the views' arc count
+     - flat timing, shift at the fast corner, in the whole sign-off run of commit 8168cc3; the views' arc count
    * - C2
      - The platform's RC script set every cut to a tenth of the technology LEF's resistance, so the flow's extraction, its SPEF and the partition's views under-counted via resistance.
      - moderate
      - The flow sets the LEF's cut resistances after the platform's script.
-     - the comparison of the flow's timing with the sign-off command's (runs, timing agreement)
+     - the comparison of the flow's timing with the sign-off command's on the layouts of that run (runs, timing agreement)
    * - C3
      - The registers that enter and leave the partitions' chains stand alone beside the partitions' east pins, and the tree reached them up to 0.6 ns later than the other clk_smp registers, so clk_smp's skew was 0.602 ns.
      - serious
      - The registers stay in a region beside the scan pins, and each is moved along its own branch to the mean arrival, after the tree and again on the routed wires in the ECO stage.
-     - clock report, every sink, both modes and corners
+     - clock report of that run, every sink, both modes and corners, and the sign-off command's clocks check
    * - C4
      - The flow's constraints gave the scan ports only the 16 ns of shift, while the sign-off modes time them in func at 2.85 ns, so the 2.9 mm path from the end of chain 9 to ``scan_out[9]`` was never repaired and read -0.65 ns on the partition's view.
      - serious
      - The flow's constraints carry the functional budgets of the scan ports as well.
-     - flat timing, func at the slow corner
+     - flat timing of that run, func at the slow corner
    * - C5
      - The top rounded the partitions' pitch up to whole rows, which gave channels of 40.26 um against the limit of 40.
      - moderate
      - The partition is 206 rows high and the pitch 216 rows, so the channels are 37.8 um and every partition meets the rails in the same order.
-     - ``make check-floorplan`` on the top, and its bad input at 40.26 um
+     - ``make check-floorplan`` on the top in that run, and its bad input at 40.26 um
    * - C6
      - The host-side registers gathered near the register file at mid-height, and some 840 wires ran north and south along the partitions' east edge, so global routing overflowed by 12 to 14 tracks at the mouth of the channel between positions 1 and 2. Cells placed in the channels drew further wires into them.
      - moderate
      - Each position's host-side registers are placed in a region beside its partition, and the channels carry soft blockages.
-     - the top's global routing, with its congestion picture
+     - the top's global routing in that run, with its congestion picture
    * - C7
      - The ``test_clk`` trunk to the hclk mux had a fixed length, chosen before the trees were built, and in shift the hclk registers saw ``test_clk`` up to 0.35 ns away from the acquisition registers.
      - moderate
      - The trunk is shorter than needed, and the ECO stage adds buffers beside the hclk mux until the two means meet.
-     - clock report, ``test_clk`` in shift
+     - clock report of that run, ``test_clk`` in shift
