@@ -33,7 +33,7 @@ Every figure is from run 11, one `make signoff` from a clean checkout of commit 
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design is therefore signed off at commit 8168cc3. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
 Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (design review, closure rows C1 to C7, and `runs/09_closure.rst`): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
 
