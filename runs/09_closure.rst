@@ -89,4 +89,4 @@ The ECO stage on the routed top, as the whole sign-off run of commit 8168cc3 bui
 What this run did not cover
 ---------------------------
 
-The sign-off command was not run on these layouts except for its timing check, which the comparison of the flow's timing with the sign-off command's used (``timing_agreement.rst``). The whole sign-off of both levels from a clean checkout follows in runs 10 and 11.
+The sign-off command was not run on these layouts except for its timing check, which the comparison of the flow's timing with the sign-off command's used (the table "Flow timing against the sign-off command"). The whole sign-off of both levels from a clean checkout follows in runs 10 and 11.

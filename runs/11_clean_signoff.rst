@@ -65,4 +65,4 @@ Whole sign-off from a clean checkout
 
 The DRC deck that the sign-off command runs was the kit's main rules; the extra rules and density were not part of it (``[decks] extra_rules = false`` at the top, and density "was not checked" at both levels). The surviving mutants are those of run 8 and the README: at the partition the lost reset on ``u_selector.seg_last``, which no top port shows, and at the top three lost resets overwritten before they are read and one equivalent term.
 
-The partition's layout was the same as in run 10, and the top's differed only by the chain end registers' clock connections, which now keep within 100 um. The hand-off views were written from these layouts, and each hand-off constraint file read back to the project's own constraints. The clock-arrival tables in ``doc/clock_arrival/`` and ``runs/signoff.csv`` come from this run (the tables' widest pairs regenerated with the root registers left out, as the clock report lists them), and the comparison of the flow's timing with the sign-off command's in ``timing_agreement.rst`` was made on its layouts and its sign-off reports.
+The partition's layout was the same as in run 10, and the top's differed only by the chain end registers' clock connections, which now keep within 100 um. The hand-off views were written from these layouts, and each hand-off constraint file read back to the project's own constraints. The clock-arrival tables in ``doc/clock_arrival/`` and ``runs/signoff.csv`` come from this run (the tables' widest pairs regenerated with the root registers left out, as the clock report lists them), and the comparison of the flow's timing with the sign-off command's in the table "Flow timing against the sign-off command" was made on its layouts and its sign-off reports.

@@ -8,7 +8,7 @@ The picture is the top's final layout, drawn by `make picture-small`. The full l
 
 ## Targets and results
 
-Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (`runs/11_clean_signoff.rst`), unless the row names another run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -35,12 +35,12 @@ Every figure is from run 11, one `make signoff` from a clean checkout of commit 
 
 Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design is therefore signed off at commit 8168cc3. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
-Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (design review, closure rows C1 to C7, and `runs/09_closure.rst`): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
+Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (the design review's closure rows C1 to C7, and the record "Closure of views, trees and floorplan"): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
 
 Open and weak:
 
-- Density: the kit's full deck, run outside the sign-off command on the top's GDS (`runs/12_release.rst`), fails every minimum density rule, global (Metal1 to Metal5 from 7.2% to 23.7% against 35%, TopMetal1 10.5% against 25%, Activ 31.4% against 35%) and in 800 um windows, because neither level inserts fill. No spacing, width or enclosure rule of that deck fails on the design's shapes. Its other 1,024 markers are Metal1 pin shapes off the 5 nm grid inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. That run took the top's GDS of run 10, which differs from run 11's only in the chain end registers' clock connections; a run on run 11's GDS was started and is not recorded.
-- The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (output hold in shift, `runs/timing_agreement.rst`). Between registers the two agree within 0.064 ns. The rest of the port offset was not traced to its end; the flow errs on the safe side there.
+- Density: the kit's full deck, run outside the sign-off command on the top's GDS (record "Release runs and the kit's extra rules"), fails every minimum density rule, global (Metal1 to Metal5 from 7.2% to 23.7% against 35%, TopMetal1 10.5% against 25%, Activ 31.4% against 35%) and in 800 um windows, because neither level inserts fill. No spacing, width or enclosure rule of that deck fails on the design's shapes. Its other 1,024 markers are Metal1 pin shapes off the 5 nm grid inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. That run took the top's GDS of run 10, which differs from run 11's only in the chain end registers' clock connections; a run on run 11's GDS was started and is not recorded.
+- The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (output hold in shift, in the table "Flow timing against the sign-off command" in `runs/`). Between registers the two agree within 0.064 ns. The rest of the port offset was not traced to its end; the flow errs on the safe side there.
 - Mutant survivors: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top, whose bench is the partition's bench. At the top, lost resets on `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
 - The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge, and reset synchronizers that start low from a random state would otherwise never fall. From random starts the design is then cleared in every run (480 of 480 starts, 40 seeds of each of the twelve runs, on the bench just before its throughput figure became a least-squares slope; the reset sequence is the same). The specification's section on resets argues that a real power-up does not reach the earlier failing state; no simulation with a level-sensitive clear was made.
@@ -49,7 +49,7 @@ Open and weak:
 
 ## Release
 
-The release bars of the sign-off command pass at both levels on the layouts of run 11 (`signoff run --release`, `runs/12_release.rst`), but the design is not released as 1.0. The missing step is fill: the kit's density minimums hold it back, with Metal5 at 7.2% of the die against a minimum of 35% as the widest gap. Commit 8168cc3 is the candidate, whose layouts and views the records describe; the commits after it change only documents, records, the pictures' generators, the summary of the clock-arrival tables and the floorplan check's bad inputs.
+The release bars of the sign-off command pass at both levels on the layouts of run 11 (`signoff run --release`, record "Release runs and the kit's extra rules"), but the design is not released as 1.0. The missing step is fill: the kit's density minimums hold it back, with Metal5 at 7.2% of the die against a minimum of 35% as the widest gap. Commit 8168cc3 is the candidate, whose layouts and views the records describe; the commits after it change only documents, records, the pictures' generators, the summary of the clock-arrival tables and the floorplan check's bad inputs.
 
 RTL freeze is declared at commit 6e0c422. The only RTL change since is `FIT_LANES` = 1 (commit e5ad090), which the specification's rule for the lane count gives.
 
