@@ -461,7 +461,7 @@ In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes. 
    * - point
      - figure in that run
      - limit
-   * - the kit's full DRC deck on the top's GDS, extra and density rules included, run outside the sign-off command on the GDS of the run of commit 30389cc
+   * - the kit's full DRC deck on the top's GDS, extra and density rules included, run outside the sign-off command on the GDS of the run of commit 8168cc3
      - every minimum density rule fails, global (Metal1 to Metal5 7.2% to 23.7%, TopMetal1 10.5%, Activ 31.4%) and in 800 um windows, since the block has no fill; 1,024 off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``; no other rule
      - 35% global on Metal1 to Metal5 and Activ, 25% on TopMetal1 and in every window; no marker
    * - equivalence of the top's netlist to the RTL
@@ -471,6 +471,6 @@ In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes. 
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
 
-The block is delivered without metal or Activ fill, so the chip's fill step must cover its area, partitions included, before the density rules can pass. The GDS of the run of commit 30389cc differs from that of 8168cc3 only in the chain end registers' clock connections. The kit's full deck found no spacing, width or enclosure fault on the block's own shapes.
+The block is delivered without metal or Activ fill, so the chip's fill step must cover its area, partitions included, before the density rules can pass. The kit's full deck found no spacing, width or enclosure fault on the block's own shapes.
 
 The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register.

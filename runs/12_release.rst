@@ -41,7 +41,11 @@ The kit's own deck was run with all its rules, the extra rules and the density r
      - 26, 48, 48, 45, 48
      - 800 x 800 um windows under the minimum coverage of 25% (Metal5 down to 2.7% in the window at x 1,600 to 2,400 um, y 0 to 800 um)
 
-Every marker but the grid markers is a minimum density rule, and the block carries no fill: neither level inserts metal or Activ fill, so these rules fail on every layer. No spacing, width, enclosure or other rule of the kit's full deck fails on the design's own shapes. The grid markers lie in a memory layout of the kit, which the project does not change. A second run of the same deck on the top's GDS of run 11 was started; its result is not part of this record.
+Every marker but the grid markers is a minimum density rule, and the block carries no fill: neither level inserts metal or Activ fill, so these rules fail on every layer. No spacing, width, enclosure or other rule of the kit's full deck fails on the design's own shapes. The grid markers lie in a memory layout of the kit, which the project does not change.
+
+The same deck was then run on the top's GDS of run 11 (DEF sha256 2cfbee12), in 99 minutes. It gave the same 1,246 markers in the same 13 rules, with the same figures to the first decimal (TopMetal1 10.5%, Metal4 12.4%). No rule of the deck fails on the design's own shapes but the density minimums.
+
+A trial outside the flow, on a copy of that GDS, filled Metal2 and Metal5 with squares of one size in the free area, keeping off the kit's memories. Squares of 2 um at a 3 um pitch and 1 um from any shape reached 24.2% and 24.9%, and squares of 4 um at 4.5 um and 0.6 um away reached 30.9% and 33.3%, still under the 35% minimum. Fill that meets the rules therefore needs a second, smaller size in the gaps that the first leaves. The trial was not checked against the deck and is not part of the flow.
 
 Release
 -------

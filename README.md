@@ -39,7 +39,7 @@ Closed since the first layouts that passed the sign-off command (runs 6 to 8), e
 
 Open and weak:
 
-- Density: the kit's full deck, run outside the sign-off command on the top's GDS (record "Release runs and the kit's extra rules"), fails every minimum density rule, global (Metal1 to Metal5 from 7.2% to 23.7% against 35%, TopMetal1 10.5% against 25%, Activ 31.4% against 35%) and in 800 um windows, because neither level inserts fill. No spacing, width or enclosure rule of that deck fails on the design's shapes. Its other 1,024 markers are Metal1 pin shapes off the 5 nm grid inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. That run took the top's GDS of run 10, which differs from run 11's only in the chain end registers' clock connections; a run on run 11's GDS was started and is not recorded.
+- Density: the kit's full deck, run outside the sign-off command on the top's GDS (record "Release runs and the kit's extra rules"), fails every minimum density rule, global (Metal1 to Metal5 from 7.2% to 23.7% against 35%, TopMetal1 10.5% against 25%, Activ 31.4% against 35%) and in 800 um windows, because neither level inserts fill. No spacing, width or enclosure rule of that deck fails on the design's shapes. Its other 1,024 markers are Metal1 pin shapes off the 5 nm grid inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. The deck gave the same 1,246 markers on the top's GDS of run 10 and of run 11.
 - The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (output hold in shift, in the table "Flow timing against the sign-off command" in `runs/`). Between registers the two agree within 0.064 ns. The rest of the port offset was not traced to its end; the flow errs on the safe side there.
 - Mutant survivors: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top, whose bench is the partition's bench. At the top, lost resets on `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
