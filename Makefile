@@ -63,6 +63,8 @@ SETUP_MARGIN := 0.0
 HOLD_MARGIN := 0.1
 GLOBAL_ROUTE_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# cells that the GDS's metal and Activ fill keeps clear of
+FILL_BLOCKS := RM_IHPSG13_*
 EQUIVALENCE_WALL_S := 3600
 
 # level settings that differ from the above
@@ -108,7 +110,7 @@ $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) f
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS) $(GLOBAL_ROUTE_ADJUSTMENTS)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl),$(THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ROUTING_LAYERS)))
-$(eval $(call stamp,finish,$(BUILD)/5_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py,$(THREADS)))
+$(eval $(call stamp,finish,$(BUILD)/5_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py flow/fill_gds.py $(filter %/6_final.gds,$(MACRO_GDS)),$(THREADS) $(FILL_BLOCKS)))
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl flow/view_sdc.py,$(THREADS)))
 PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
 $(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
@@ -151,9 +153,11 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha
 	$(call layout_stage,INPUT_DB=$(BUILD)/5_eco.odb CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ --map $(PLATFORM_DIR)/sg13g2.map \
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_merged.gds --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1 || { tail -20 $(LOGS)/6_merge_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_merge_gds.log
+	$(PYTHON_EXE) flow/fill_gds.py $(BUILD)/6_merged.gds $@ --blocks '$(subst $(space),' ',$(FILL_BLOCKS))' > $(LOGS)/6_fill_gds.log 2>&1 || { tail -20 $(LOGS)/6_fill_gds.log; exit 1; }
+	@cat $(LOGS)/6_fill_gds.log
 
 # timing views, one corner a session, from constraints without driving cells
 VIEW_SDC := $(BUILD)/views/$(LEVEL)_views.sdc
@@ -230,6 +234,7 @@ check-bad-inputs:
 	tests/scripts/clock_tables_bad_input.sh
 	tests/scripts/top_floorplan_bad_input.sh
 	tests/scripts/timing_agreement_bad_input.sh
+	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/fill_bad_inputs.sh
 
 # continuous integration: function at both levels, the partition through
 # global placement with its checks and equivalence, and the early constraint

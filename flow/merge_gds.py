@@ -55,7 +55,9 @@ def main():
     if empty or loose:
         return 1
 
-    merged.write(args.output)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False  # the same layout gives the same file
+    merged.write(args.output, options)
     print(f"merge_gds: {top.name}, {len(placeholders)} cells filled from {len(args.gds)} layouts, {merged.cells()} cells written to {args.output}")
     return 0
 

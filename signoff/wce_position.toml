@@ -111,6 +111,12 @@ reason = "ring address set before the request and taken only once the synchroniz
 [power]
 workload = "test=workload"
 
+# The kit's density rules are judged on the top's GDS, where this block's fill
+# is merged: the block has no TopMetal2, since the top draws its supply straps
+# over it on that layer, so alone it would always miss that layer's minimum.
+[decks]
+density = false
+
 # the selector's wait for a re-arm that a pending ring read holds back
 [[coverage.exclude]]
 module = "wce_selector"

@@ -136,8 +136,11 @@ workload = "test=workload"
 
 # The kit's extra rules take over an hour on a die of this size, and a release
 # of over 10,000 cells leaves them out as well; the main rules run in full.
+# The density rules are judged here, on the whole die with the partitions'
+# own fill merged in.
 [decks]
 extra_rules = false
+density = true
 
 [[allow]]
 what = "unread_input"

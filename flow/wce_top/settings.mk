@@ -9,6 +9,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach me
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_typ_1p20V_25C.lib) $(POSITION_VIEWS)/wce_position_typ_1p20V_25C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_fast_1p32V_m55C.lib) $(POSITION_VIEWS)/wce_position_fast_1p32V_m40C.lib
 MACRO_GDS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds) $(POSITION_GDS)
+FILL_BLOCKS := RM_IHPSG13_* wce_position
 SYNTHESIS_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
 SYNTHESIS_LEFS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
 
