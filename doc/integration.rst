@@ -366,7 +366,7 @@ The memories' BIST is not used. Every memory sits behind a wrapper that ties its
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views. The whole sign-off run of the release commit ac03116 rebuilt both layouts to the same checksums; its manifest differs from that run's only in the two GDS files, which now carry fill (``wce_top.gds`` sha256 4078d56115b0e334, ``wce_position.gds`` cdbaadf529872391), and in the first line of each constraint file, which names the commit. Every figure of these notes that names the run of commit 8168cc3 therefore holds for the release.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ Views
    * - view
      - file, for LEVEL ``wce_top`` or ``wce_position``
    * - layout
-     - ``LEVEL.gds``, the top's with the partition's layout and the kit's memory and cell layouts merged in
+     - ``LEVEL.gds``, the top's with the partition's layout and the kit's memory and cell layouts merged in, each level with its own metal and Activ fill (see Fill and density)
    * - abstract
      - ``LEVEL.lef``, with signal pins, obstructions and the VDD and VSS pins
    * - timing models
@@ -450,10 +450,38 @@ The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchr
 
 Every pair held to the limit is within it. The widest, 0.401 ns in func at the slow corner, lies inside ``u_position2`` between the packer's ``word[78]`` on clk_half and ``sample_in[30]`` on clk_smp.
 
+Fill and density
+----------------
+
+Both levels' GDS carry metal fill on Metal1 to TopMetal1 and Activ fill, drawn by the flow's finish stage (``flow/fill_gds.py``) as datatype 22 of each layer, in each level's own top cell. Fill keeps off the kit's memories, and the top's fill keeps off the partitions, whose GDS carry their own. Activ fill lies only outside the cells' outlines. TopMetal2 carries no fill: the top's supply straps give it 31.8% of the die. The chip's own fill step must keep off the block's outline, since the block's fill is already drawn to the kit's rules.
+
+On the top's GDS of the release run, partitions included, the kit's density deck measures these global densities; no 800 um window is under its minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - the kit's range
+   * - Activ
+     - 37.64%
+     - 35 to 55%
+   * - GatPoly
+     - 23.27%
+     - at least 15%
+   * - Metal1 to Metal5
+     - 47.66, 47.20, 48.47, 39.49, 36.69%
+     - 35 to 60%
+   * - TopMetal1, TopMetal2
+     - 31.99, 31.82%
+     - 25 to 70%
+
+The parasitics of the delivered SPEF and of every timing figure in these notes are extracted from the layout databases, which hold no fill, so the fill's coupling capacitance is in none of them. Fill keeps 0.5 um from the wires of its own layer.
+
 Known misses
 ------------
 
-In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes. Every project check of that run passes on the same layouts as well: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. The points below are still open.
+In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, and so it does in that of the release commit ac03116, whose release runs pass as well. Every project check of those runs passes on the same layouts: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. The points below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +489,12 @@ In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes. 
    * - point
      - figure in that run
      - limit
-   * - the kit's full DRC deck on the top's GDS, extra and density rules included, run outside the sign-off command on the GDS of the run of commit 8168cc3
-     - every minimum density rule fails, global (Metal1 to Metal5 7.2% to 23.7%, TopMetal1 10.5%, Activ 31.4%) and in 800 um windows, since the block has no fill; 1,024 off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``; no other rule
-     - 35% global on Metal1 to Metal5 and Activ, 25% on TopMetal1 and in every window; no marker
+   * - the kit's full DRC deck on the top's filled GDS, extra and density rules included, run outside the sign-off command on the GDS of the release run of commit ac03116
+     - 1,024 off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout; no other marker, every density and fill rule met
+     - no marker
+   * - fill in the parasitics
+     - the delivered SPEF and every timing figure are extracted without the fill
+     - fill counted
    * - equivalence of the top's netlist to the RTL
      - 333 of 17,552 compare points rest on 20,000 random cycles, not on a proof, with ``scan_en`` at 0
      - full proof
@@ -471,6 +502,6 @@ In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes. 
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
 
-The block is delivered without metal or Activ fill, so the chip's fill step must cover its area, partitions included, before the density rules can pass. The kit's full deck found no spacing, width or enclosure fault on the block's own shapes.
+The off-grid pin shapes lie in a memory layout of the kit, which the project does not change; the kit's full deck found no fault on the block's own shapes or fill.
 
 The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register.

@@ -8,7 +8,7 @@ The picture is the top's final layout, drawn by `make picture-small`. The full l
 
 ## Targets and results
 
-Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Run 13, the same from a clean checkout of the release commit ac03116 (record "Fill, whole sign-off and release runs"), rebuilt the same layout databases to the byte, recorded the same sign-off figures, and added fill to the GDS. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -29,17 +29,20 @@ Every figure is from run 11, one `make signoff` from a clean checkout of commit 
 | sustained throughput | at most 128 / `FIT_LANES` clk_qtr cycles a segment, `FIT_LANES` = 1 | 128.00 (least-squares over 56 records) | met |
 | cells | 16,000 a partition, 16,000 top, corrected in run 1 | 19,274 and 34,923 synthesized (within the limits files' bar of 48,000) | plan corrected |
 | DRC and LVS | no marker, no waiver | none at either level with the kit's main rules | met |
-| the kit's full DRC deck, extra and density rules, on the top's GDS | no marker | 1,246 markers: minimum densities on every metal and Activ (no fill; Metal5 7.2% against 35%), and 1,024 off-grid Metal1 pins inside a kit memory (run 12) | open |
+| the kit's density rules on the top's GDS, partitions included | 35% on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, every window | Activ 37.6%, Metal1 to Metal5 47.7 / 47.2 / 48.5 / 39.5 / 36.7%, TopMetal1 32.0%, TopMetal2 31.8%, no window under its minimum; judged by the sign-off command's drc at the top (run 13) | met |
+| the kit's full DRC deck, extra and density rules, on the top's GDS | no marker | 1,024 markers, all `metal1_pin_Offgrid` inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout; none on the design's shapes or fill (run 13) | met on the design; kit memory listed |
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design is therefore signed off at commit 8168cc3. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design was signed off at commit 8168cc3, and again, with fill, at the release commit ac03116. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
 Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (the design review's closure rows C1 to C7, and the record "Closure of views, trees and floorplan"): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
 
 Open and weak:
 
-- Density: the kit's full deck, run outside the sign-off command on the top's GDS (record "Release runs and the kit's extra rules"), fails every minimum density rule, global (Metal1 to Metal5 from 7.2% to 23.7% against 35%, TopMetal1 10.5% against 25%, Activ 31.4% against 35%) and in 800 um windows, because neither level inserts fill. No spacing, width or enclosure rule of that deck fails on the design's shapes. Its other 1,024 markers are Metal1 pin shapes off the 5 nm grid inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. The deck gave the same 1,246 markers on the top's GDS of run 10 and of run 11.
+- The kit's full deck, run outside the sign-off command on the top's filled GDS (record "Fill, whole sign-off and release runs"), gives 1,024 `metal1_pin_Offgrid` markers, all inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout, whose Metal1 pin shapes lie off the 5 nm grid. The project does not change a kit layout, and no marker lies on the design's own shapes or fill. The sign-off command treats the kit's memories as black boxes and does not see them.
+- Fill is drawn in the GDS only. The parasitics of every timing figure and of the delivered SPEF are extracted from the databases, which hold no fill, so the fill's coupling capacitance is not in them.
+- The partition's own sign-off does not judge density: the partition has no TopMetal2, which the top draws over it, so it is judged on the top's GDS with the partitions' fill merged in (`[decks] density = false` at the partition, with that reason).
 - The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (output hold in shift, in the table "Flow timing against the sign-off command" in `runs/`). Between registers the two agree within 0.064 ns. The rest of the port offset was not traced to its end; the flow errs on the safe side there.
 - Mutant survivors: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top, whose bench is the partition's bench. At the top, lost resets on `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
@@ -49,7 +52,7 @@ Open and weak:
 
 ## Release
 
-The release bars of the sign-off command pass at both levels on the layouts of run 11 (`signoff run --release`, record "Release runs and the kit's extra rules"), but the design is not released as 1.0. The missing step is fill: the kit's density minimums hold it back, with Metal5 at 7.2% of the die against a minimum of 35% as the widest gap. Commit 8168cc3 is the candidate, whose layouts and views the records describe; the commits after it change only documents, records, the pictures' generators, the summary of the clock-arrival tables and the floorplan check's bad inputs.
+Release 1.0 is commit ac03116. From a clean checkout of it, one `make signoff` gave SIGNOFF PASS at both levels with every project check passing, and `signoff run --release` then passed at both levels with nothing open (run 13). The kit's density rules pass on the top's GDS, and the kit's full deck finds nothing on the design's shapes; its only markers are the kit memory's off-grid pins listed above. The layout databases, views and netlists are those of run 11 (commit 8168cc3) to the byte, so the targets table's figures are the release's; the GDS gained fill. The commits after ac03116 change only documents, records and the tools' step list.
 
 RTL freeze is declared at commit 6e0c422. The only RTL change since is `FIT_LANES` = 1 (commit e5ad090), which the specification's rule for the lane count gives.
 
@@ -61,7 +64,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the sign-off command's function checks (bench, coverage, mutants) at both levels, takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off of each level with `--record`, the project's own checks, the clock-arrival tables and the hand-off views, and fails if any step failed. `make handoff` writes the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, standalone SDC per mode, and a checksummed `MANIFEST`). Each stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`, with `LEVEL=wce_position` or `LEVEL=wce_top`) is redone only when the content of its inputs changes. `make timing-agreement`, `make picture-small`, `make pin-picture`, `make congestion-picture` and `make divider-waves` make the comparison table and the pictures in `runs/` and `doc/images/`.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off of each level with `--record`, the project's own checks, the clock-arrival tables and the hand-off views, and fails if any step failed. `make handoff` writes the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, standalone SDC per mode, and a checksummed `MANIFEST`). Each stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`, with `LEVEL=wce_position` or `LEVEL=wce_top`) is redone only when the content of its inputs changes; `finish` also merges the GDS and draws its metal and Activ fill. The release runs are `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top.toml --release`, each with its own `--out`, after `make signoff`. `make timing-agreement`, `make picture-small`, `make pin-picture`, `make congestion-picture` and `make divider-waves` make the comparison table and the pictures in `runs/` and `doc/images/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD, KLayout, ImageMagick, Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The congestion picture also needs Debian's `xvfb`. Everything that names those four tools is kept in `tools/`.
 
