@@ -156,7 +156,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish.sha
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_merged.gds --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1 || { tail -20 $(LOGS)/6_merge_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_merge_gds.log
-	$(PYTHON_EXE) flow/fill_gds.py $(BUILD)/6_merged.gds $@ --blocks '$(subst $(space),' ',$(FILL_BLOCKS))' > $(LOGS)/6_fill_gds.log 2>&1 || { tail -20 $(LOGS)/6_fill_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/fill_gds.py $(BUILD)/6_merged.gds $@ --clock-wires $(BUILD)/6_clock_wires.txt --blocks '$(subst $(space),' ',$(FILL_BLOCKS))' > $(LOGS)/6_fill_gds.log 2>&1 || { tail -20 $(LOGS)/6_fill_gds.log; exit 1; }
 	@cat $(LOGS)/6_fill_gds.log
 
 # timing views, one corner a session, from constraints without driving cells
@@ -273,6 +273,7 @@ signoff:
 	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=build/wce_top/6_final.v || failed="$$failed scan-shift-top"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	$(MAKE) flat-timing-fill || failed="$$failed flat-timing-fill"; \
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -297,8 +298,8 @@ flat-parasitics flat-timing clock-report check-flat-bad-inputs: THREADS := 4
 flat-parasitics:
 	@mkdir -p $(FLAT)
 	rm -f $(FLAT)/wce_*.v $(FLAT)/wce_*.spef $(FLAT)/wce_*.source
-	FLAT_DB=$(FLAT_POSITION_DB) FLAT_NAME=wce_position $(FLAT_RUN) scripts/flat_extract.tcl > $(FLAT)/extract_wce_position.log 2>&1 || { tail -20 $(FLAT)/extract_wce_position.log; exit 1; }
-	FLAT_DB=$(FLAT_TOP_DB) FLAT_NAME=wce_top $(FLAT_RUN) scripts/flat_extract.tcl > $(FLAT)/extract_wce_top.log 2>&1 || { tail -20 $(FLAT)/extract_wce_top.log; exit 1; }
+	FLAT_DB=$(FLAT_POSITION_DB) FLAT_NAME=wce_position $(if $(FLAT_WITH_FILL),FLAT_FILL=$(FLAT)/wce_position.fill) $(FLAT_RUN) scripts/flat_extract.tcl > $(FLAT)/extract_wce_position.log 2>&1 || { tail -20 $(FLAT)/extract_wce_position.log; exit 1; }
+	FLAT_DB=$(FLAT_TOP_DB) FLAT_NAME=wce_top $(if $(FLAT_WITH_FILL),FLAT_FILL=$(FLAT)/wce_top.fill) $(FLAT_RUN) scripts/flat_extract.tcl > $(FLAT)/extract_wce_top.log 2>&1 || { tail -20 $(FLAT)/extract_wce_top.log; exit 1; }
 	@cat $(FLAT)/wce_top.source $(FLAT)/wce_position.source
 
 # each case's verdict, and a failure once all have run
@@ -317,7 +318,16 @@ clock-report: flat-parasitics
 	done; exit $$failed
 
 check-flat-bad-inputs: flat-parasitics
-	$(FLAT_ENV) ROUTER_RUN="$(ROUTER_RUN)" tests/scripts/flat_bad_inputs.sh
+	$(FLAT_ENV) FLAT_POSITION_DB=$(FLAT_POSITION_DB) ROUTER_RUN="$(ROUTER_RUN)" tests/scripts/flat_bad_inputs.sh
+
+# flat timing and the clock report of the final layouts, with the GDS's fill in
+# the extraction
+.PHONY: flat-timing-fill
+flat-timing-fill:
+	@mkdir -p build/flat_fill
+	$(PYTHON_EXE) scripts/fill_shapes.py build/wce_position/6_final.gds build/flat_fill/wce_position.fill --cell wce_position
+	$(PYTHON_EXE) scripts/fill_shapes.py build/wce_top/6_final.gds build/flat_fill/wce_top.fill --cell wce_top
+	$(MAKE) flat-timing clock-report FLAT=build/flat_fill FLAT_WITH_FILL=1 FLAT_TOP_DB=build/wce_top/6_final.odb
 
 # hand-off views and deliverables
 include flow/handoff.mk

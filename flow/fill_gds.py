@@ -10,12 +10,17 @@ the kit's fill rules allow them:
   and 0.6 um from other fill (MnFil.b, 0.42), and is 1.2 to 4.6 um wide
   (MnFil.a1, MnFil.a2); on Metal4 and Metal5, whose wires leave more room
   and where fill of that size took the partition's Metal4 to the maximum of
-  60 % in a trial, it is at most 3.4 um wide and keeps 1.4 um apart; TopMetal1 fill keeps 3.1 um from TopMetal1 and other fill
+  60 % in a trial, it is at most 4.0 um wide and keeps 1.0 um apart, which
+  still brings Metal5 to 35 % once the clock wires are kept clear; TopMetal1 fill keeps 3.1 um from TopMetal1 and other fill
   (TM1Fil.b, TM1Fil.c) and is 5.0 to 9.0 um wide (TM1Fil.a, TM1Fil.a1);
 - Activ fill keeps out of every cell's outline (no device layer over a cell),
   1.1 um from GatPoly and Cont (AFil.c), 1.0 um from NWell (AFil.d) and
   0.6 um from Activ and other Activ fill (AFil.c1, AFil.b, 0.42), and is 1.2
   to 4.6 um wide (AFil.a1, AFil.a);
+- metal fill keeps 1.0 um from clock wires of its own layer and of the
+  layers above and below, so that the clock trees keep their insertion delay
+  and skew; extracted as grounded metal, fill that came up to the clock
+  wires added up to 0.44 ns to a branch of the top's tree;
 - nothing is drawn over the kit's memories or a hardened block, nor within a
   margin of their outlines and of the die's edge; a hardened block carries
   its own fill.
@@ -41,11 +46,12 @@ METALS = {
     "Metal1": (8, 4.6, 1.2, 0.5, 0.6, 0.42, 1.0),
     "Metal2": (10, 4.6, 1.2, 0.5, 0.6, 0.42, 1.0),
     "Metal3": (30, 4.6, 1.2, 0.5, 0.6, 0.42, 1.0),
-    "Metal4": (50, 3.4, 1.2, 0.5, 1.4, 0.42, 1.0),
-    "Metal5": (67, 3.4, 1.2, 0.5, 1.4, 0.42, 1.0),
+    "Metal4": (50, 4.0, 1.2, 0.5, 1.0, 0.42, 1.0),
+    "Metal5": (67, 4.0, 1.2, 0.5, 1.0, 0.42, 1.0),
     "TopMetal1": (126, 9.0, 5.0, 3.1, 3.1, 3.0, 5.0),
 }
 FILL_DATATYPE = 22
+CLOCK_KEEP = 1.0
 DRAWN_DATATYPES = (0, 2)  # drawing and pin shapes
 ACTIV, GATPOLY, CONT, NWELL = 1, 5, 6, 31
 ACTIV_CELL, ACTIV_WIDTH = 4.6, 1.2
@@ -100,6 +106,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("input")
     parser.add_argument("output")
+    parser.add_argument("--clock-wires", help="clock wire rectangles of the level's database, a layer and corners in database units a line")
     parser.add_argument("--blocks", nargs="*", default=[], help="name patterns of cells kept free of fill: memories and hardened blocks; each must match")
     args = parser.parse_args()
 
@@ -131,12 +138,42 @@ def main():
     print(f"fill_gds: {top.name}, die {die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um, "
           f"{len(skip)} blocks kept free")
 
+    clocks = {name: db.Region() for name in METALS}
+    if args.clock_wires:
+        with open(args.clock_wires) as stream:
+            header = stream.readline().split()
+            if len(header) != 2 or header[0] != "dbu" or abs(float(header[1]) - layout.dbu) > 1e-9:
+                print(f"fill_gds: {args.clock_wires} does not start with the database unit {layout.dbu}", file=sys.stderr)
+                return 1
+            count = 0
+            for line in stream:
+                fields = line.split()
+                if len(fields) != 5 or not all(field.lstrip("-").isdigit() for field in fields[1:]):
+                    print(f"fill_gds: unparsed line in {args.clock_wires}: {line.strip()}", file=sys.stderr)
+                    return 1
+                if fields[0] in clocks:
+                    clocks[fields[0]].insert(db.Box(*map(int, fields[1:])))
+                    count += 1
+        if count == 0:
+            print(f"fill_gds: no clock wire on a filled layer in {args.clock_wires}", file=sys.stderr)
+            return 1
+        print(f"fill_gds: {count} clock wire rectangles kept clear by {CLOCK_KEEP} um")
+    names = list(METALS)
+
+    def clock_keep(name):
+        index = names.index(name)
+        near = names[max(index - 1, 0):index + 2]
+        region = db.Region()
+        for other in near:
+            region += clocks[other]
+        return region.sized(um(layout, CLOCK_KEEP))
+
     def inside(margin):
         return db.Region(die.enlarged(-um(layout, margin), -um(layout, margin))) - blocks.sized(um(layout, margin))
 
     for name, (layer, cell, width, keep, space, rule_space, margin) in METALS.items():
         shapes = drawn(layout, top, layer, skip)
-        free = inside(margin) - shapes.sized(um(layout, keep))
+        free = inside(margin) - shapes.sized(um(layout, keep)) - clock_keep(name)
         added = fill(layout, top, free, layer, cell, width, space, rule_space)
         before = (shapes & db.Region(die)).area()
         print(f"fill_gds: {name:9} {100 * before / area:5.1f} % drawn outside blocks, {100 * added / area:5.1f} % fill, "

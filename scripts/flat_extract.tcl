@@ -45,9 +45,64 @@ if { $routed } {
     }
   }
   close $lef
+
+  # fill of the GDS, as grounded metal
+  # Fill is drawn in the GDS only. Added to the ground net as fill wires, it
+  # enters extraction as grounded metal, which bounds the effect of the
+  # floating fill from above.
+  if { [info exists ::env(FLAT_FILL)] } {
+    set fill $::env(FLAT_FILL)
+    if { ![file readable $fill] } {
+      puts "flat_extract: FAIL no fill rectangles $fill"
+      exit 1
+    }
+    set grounds {}
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getSigType] eq "GROUND" } {
+        lappend grounds $net
+      }
+    }
+    if { [llength $grounds] != 1 } {
+      puts "flat_extract: FAIL [llength $grounds] ground nets in $database, expected one"
+      exit 1
+    }
+    set wire [odb::dbSWire_create [lindex $grounds 0] ROUTED]
+    set stream [open $fill]
+    set unit [expr { 1.0 / [$tech getDbUnitsPerMicron] }]
+    if { [gets $stream header] < 0 || ![regexp {^dbu (\S+)$} $header -> fill_unit] || abs($fill_unit - $unit) > 1e-9 } {
+      puts "flat_extract: FAIL $fill does not start with the database unit $unit"
+      exit 1
+    }
+    set rectangles 0
+    while { [gets $stream line] >= 0 } {
+      if { ![regexp {^(\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> layer_name x1 y1 x2 y2] } {
+        puts "flat_extract: FAIL unparsed line in $fill: $line"
+        exit 1
+      }
+      if { ![info exists fill_layer($layer_name)] } {
+        set fill_layer($layer_name) [$tech findLayer $layer_name]
+        if { $fill_layer($layer_name) eq "NULL" } {
+          puts "flat_extract: FAIL unknown layer $layer_name in $fill"
+          exit 1
+        }
+      }
+      odb::dbSBox_create $wire $fill_layer($layer_name) $x1 $y1 $x2 $y2 FILLWIRE
+      incr rectangles
+    }
+    close $stream
+    if { $rectangles == 0 } {
+      puts "flat_extract: FAIL no fill rectangles in $fill"
+      exit 1
+    }
+    puts "fill $rectangles rectangles from $fill"
+  }
+
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $nominal
   set parasitics "extracted from the routed wires"
+  if { [info exists rectangles] } {
+    append parasitics " with $rectangles fill rectangles as grounded metal"
+  }
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement -spef_file $nominal

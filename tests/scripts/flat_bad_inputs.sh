@@ -49,6 +49,12 @@ SDC
 # no database to extract
 mkdir -p $folder/database_missing
 
+# fill rectangles with an unparsed line, and on a layer that the kit lacks
+database=${FLAT_POSITION_DB:?the final database of the partition}
+mkdir -p $folder/fill_unparsed $folder/fill_layer
+printf 'dbu 0.001\nMetal2 0 0 1000\n' > $folder/fill_unparsed/wce_position.fill
+printf 'dbu 0.001\nMetal9 0 0 1000 1000\n' > $folder/fill_layer/wce_position.fill
+
 # each must fail, with the fault named
 status=0
 check() {
@@ -72,6 +78,10 @@ check clock_skewed scripts/clock_report.tcl "clock_report " MODE=func CORNER=slo
   FLAT_SDC=$folder/clock_skewed/skewed_func.sdc
 check database_missing scripts/flat_extract.tcl "flat_extract" FLAT_DB=$folder/database_missing/6_final.odb \
   FLAT_NAME=wce_top
+check fill_unparsed scripts/flat_extract.tcl "flat_extract" FLAT_DB=$database FLAT_NAME=wce_position \
+  FLAT_FILL=$folder/fill_unparsed/wce_position.fill
+check fill_layer scripts/flat_extract.tcl "flat_extract" FLAT_DB=$database FLAT_NAME=wce_position \
+  FLAT_FILL=$folder/fill_layer/wce_position.fill
 
 if [ $status -ne 0 ]; then
   echo "flat bad inputs: FAIL"
