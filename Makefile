@@ -194,11 +194,19 @@ EQUIVALENCE_NETLIST ?= $(lastword $(wildcard $(BUILD)/1_synth.v $(BUILD)/3_place
 equivalence:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call REFERENCE_RUN,$(EQUIVALENCE_DIR)/in/reference.v) > $(LOGS)/equivalence_reference.log 2>&1
-	python3 scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(TOP) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/netlist.v
+	python3 scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(TOP) $(SCAN_OUTPUTS) $(foreach tie,$(EQUIVALENCE_TIES),--tie $(tie)) > $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
 	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE_RUN) $$PWD/job.yaml > $(abspath $(EQUIVALENCE_LOG)) 2>&1 || { tail -40 $(abspath $(EQUIVALENCE_LOG)); exit 1; }
 	@tail -5 $(EQUIVALENCE_LOG)
+
+# the final netlists of both levels against the RTL
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/6_final.v \
+	  EQUIVALENCE_DIR=build/wce_position/equivalence_final EQUIVALENCE_LOG=build/wce_position/logs/equivalence_final.log
+	$(MAKE) LEVEL=wce_top equivalence EQUIVALENCE_NETLIST=build/wce_top/6_final.v \
+	  EQUIVALENCE_DIR=build/wce_top/equivalence_final EQUIVALENCE_LOG=build/wce_top/logs/equivalence_final.log
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -274,6 +282,7 @@ signoff:
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) flat-timing-fill || failed="$$failed flat-timing-fill"; \
+	$(MAKE) equivalence-final || failed="$$failed equivalence-final"; \
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -13,6 +13,12 @@ FILL_BLOCKS := RM_IHPSG13_* wce_position
 SYNTHESIS_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
 SYNTHESIS_LEFS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
 
+# equivalence
+# The RTL ties the partitions' scan inputs low, and the scan chains drive them
+# from the chain entry registers. The comparison copy of the netlist ties
+# them low again, since scan is tested by the shift simulation.
+EQUIVALENCE_TIES := wce_position:scan_in:2
+
 # placement
 PLACE_DENSITY := 0.55
 
