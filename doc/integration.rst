@@ -366,7 +366,7 @@ The memories' BIST is not used. Every memory sits behind a wrapper that ties its
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views. The whole sign-off run of the release commit ac03116 rebuilt both layouts to the same checksums; its manifest differs from that run's only in the two GDS files, which now carry fill (``wce_top.gds`` sha256 4078d56115b0e334, ``wce_position.gds`` cdbaadf529872391), and in the first line of each constraint file, which names the commit. Every figure of these notes that names the run of commit 8168cc3 therefore holds for the release.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views. The whole sign-off runs of commit ac03116 (release 1.0) and of commit 1254f34 (release 1.1, run 14) rebuilt both layouts to the same checksums. Their manifests differ from that run's only in the two GDS files, which carry fill (in run 14 ``wce_top.gds`` sha256 7c41c31fe6baa95b and ``wce_position.gds`` 13db28ee75067344), and in the first line of each constraint file, which names the commit. Every figure of these notes that names the run of commit 8168cc3 therefore holds for both releases.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ Clock arrival at crossing registers
    * - ``result``
      - ``pass`` or ``FAIL`` against the limit, ``root`` for a pair with a register at the clock root, ``async`` for an hclk crossing in func, ``listed`` for a crossing with the hclk tree in shift
 
-The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. On the layouts of the whole sign-off run of commit 8168cc3 (``wce_top`` database sha256 2f7f32ed5e3d2d47, ``wce_position`` 2add4f96b013eb3f), the widest differences of the pairs held to the limit are these, in ns.
+The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. On the layouts of the whole sign-off run of commit 8168cc3 (``wce_top`` database sha256 2f7f32ed5e3d2d47, ``wce_position`` 2add4f96b013eb3f), which run 14 rebuilt to the same checksums and from which it wrote the committed tables again, the widest differences of the pairs held to the limit are these, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -453,9 +453,9 @@ Every pair held to the limit is within it. The widest, 0.401 ns in func at the s
 Fill and density
 ----------------
 
-Both levels' GDS carry metal fill on Metal1 to TopMetal1 and Activ fill, drawn by the flow's finish stage (``flow/fill_gds.py``) as datatype 22 of each layer, in each level's own top cell. Fill keeps off the kit's memories, and the top's fill keeps off the partitions, whose GDS carry their own. Activ fill lies only outside the cells' outlines. TopMetal2 carries no fill: the top's supply straps give it 31.8% of the die. The chip's own fill step must keep off the block's outline, since the block's fill is already drawn to the kit's rules.
+Both levels' GDS carry metal fill on Metal1 to TopMetal1 and Activ fill, drawn by the flow's finish stage (``flow/fill_gds.py``) as datatype 22 of each layer, in each level's own top cell. Fill keeps off the kit's memories, and the top's fill keeps off the partitions, whose GDS carry their own. Metal fill keeps 0.5 um from the wires of its own layer, and 1.0 um from clock wires on their own layer and on the layers directly above and below. Activ fill lies only outside the cells' outlines. TopMetal2 carries no fill, since the top's supply straps give it 31.8% of the die. The chip's own fill step must keep off the block's outline, because the block's fill is already drawn to the kit's rules.
 
-On the top's GDS of the release run, partitions included, the kit's density deck measures these global densities; no 800 um window is under its minimum.
+On the top's GDS of the whole sign-off run of commit 1254f34 (run 14), partitions included, the kit's density deck measures these global densities. No 800 um window is under its minimum.
 
 .. list-table::
    :header-rows: 1
@@ -470,18 +470,42 @@ On the top's GDS of the release run, partitions included, the kit's density deck
      - 23.27%
      - at least 15%
    * - Metal1 to Metal5
-     - 47.66, 47.20, 48.47, 39.49, 36.69%
+     - 47.14, 45.64, 46.35, 44.07, 42.64%
      - 35 to 60%
    * - TopMetal1, TopMetal2
-     - 31.99, 31.82%
+     - 29.98, 31.82%
      - 25 to 70%
 
-The parasitics of the delivered SPEF and of every timing figure in these notes are extracted from the layout databases, which hold no fill, so the fill's coupling capacitance is in none of them. Fill keeps 0.5 um from the wires of its own layer.
+The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. In run 14 every case passes with these worst figures over both modes and both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without fill
+     - with the fill as grounded metal
+   * - setup between registers
+     - +0.495 ns
+     - +0.385 ns
+   * - hold between registers
+     - +0.104 ns
+     - +0.123 ns
+   * - hold at the partition's ports, on its timing model
+     - +0.042 ns
+     - +0.049 ns
+   * - clk_smp insertion delay, latest pin, slow corner
+     - 3.60 ns
+     - 3.70 ns
+   * - skew within clk_smp and within test_clk, slow corner
+     - 0.47 ns
+     - 0.52 ns
+
+Before the fill kept clear of the clock wires, the same extraction raised the latest clk_smp pin to 4.04 ns and test_clk's skew in shift to 0.75 ns. The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` gives the trials.
 
 Known misses
 ------------
 
-In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, and so it does in that of the release commit ac03116, whose release runs pass as well. Every project check of those runs passes on the same layouts: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. The points below are still open.
+In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, and so it does in those of commits ac03116 and 1254f34 (run 14), whose release runs pass as well. Every project check of those runs passes on the same layouts: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. Run 14 adds the flat timing and the clock report with the fill in the extraction, and the equivalence checker's proof that both routed netlists equal the RTL with ``scan_en`` at 0. The sign-off command's own equivalence check rests 333 of the top's 17,552 compare points on random runs, and that proof covers them. The points below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -489,15 +513,12 @@ In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, 
    * - point
      - figure in that run
      - limit
-   * - the kit's full DRC deck on the top's filled GDS, extra and density rules included, run outside the sign-off command on the GDS of the release run of commit ac03116
+   * - the kit's full DRC deck on the top's filled GDS, extra and density rules included, run outside the sign-off command on the GDS of the release run of commit 1254f34 (run 14)
      - 1,024 off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout; no other marker, every density and fill rule met
      - no marker
    * - fill in the parasitics
-     - the delivered SPEF and every timing figure are extracted without the fill
+     - the delivered SPEF and the sign-off command's timing are extracted without the fill; with the fill as grounded metal the project's flat timing and clock report pass (setup +0.385 ns, hold +0.049 ns, skew 0.52 ns)
      - fill counted
-   * - equivalence of the top's netlist to the RTL
-     - 333 of 17,552 compare points rest on 20,000 random cycles, not on a proof, with ``scan_en`` at 0
-     - full proof
    * - temperature of the fast corner
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature

@@ -8,7 +8,7 @@ The picture is the top's final layout, drawn by `make picture-small`. The full l
 
 ## Targets and results
 
-Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Run 13, the same from a clean checkout of the release commit ac03116 (record "Fill, whole sign-off and release runs"), rebuilt the same layout databases to the byte, recorded the same sign-off figures, and added fill to the GDS. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Runs 13 and 14, the same from clean checkouts of commits ac03116 and 1254f34, rebuilt the same layout databases to the byte and recorded the same sign-off figures. Run 13 added fill to the GDS (record "Fill, whole sign-off and release runs"), and run 14 keeps the fill clear of the clock wires and times the layouts with the fill in the extraction (record "Fill in the extraction, and fill kept clear of the clock wires"). Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -16,6 +16,7 @@ Every figure is from run 11, one `make signoff` from a clean checkout of commit 
 | sign-off command, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
 | clk_smp, clk_half, clk_qtr, hclk, test_clk | 140, 70, 35, 50, 25 MHz | setup +0.581 ns (partition), +1.873 ns (top); hold +0.097, +0.128 ns | met |
 | flat timing across both levels | no negative slack | worst setup +0.495 ns (func, slow), worst hold +0.042 ns (ports on the view, shift, fast) | met |
+| flat timing and clock tree with the GDS's fill as grounded metal in the extraction | no negative slack; skew 0.6 ns, insertion delay 5.1 ns | worst setup +0.385 ns, worst hold +0.049 ns, skew 0.52 ns, insertion delay 3.71 ns (run 14) | met |
 | trigger latency | at most 7 clk_smp cycles | 6, asserted in every bench run | met |
 | west and east port budgets | 3.2 / 2.9 ns; 9 / 8 ns | met in the top's timing, and the clocks check holds the port registers to their window | met |
 | insertion delay, every clock | at most 5.1 ns | 3.60 ns (clk_smp and clk_half, slow corner) | met |
@@ -29,30 +30,33 @@ Every figure is from run 11, one `make signoff` from a clean checkout of commit 
 | sustained throughput | at most 128 / `FIT_LANES` clk_qtr cycles a segment, `FIT_LANES` = 1 | 128.00 (least-squares over 56 records) | met |
 | cells | 16,000 a partition, 16,000 top, corrected in run 1 | 19,274 and 34,923 synthesized (within the limits files' bar of 48,000) | plan corrected |
 | DRC and LVS | no marker, no waiver | none at either level with the kit's main rules | met |
-| the kit's density rules on the top's GDS, partitions included | 35% on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, every window | Activ 37.6%, Metal1 to Metal5 47.7 / 47.2 / 48.5 / 39.5 / 36.7%, TopMetal1 32.0%, TopMetal2 31.8%, no window under its minimum; judged by the sign-off command's drc at the top (run 13) | met |
-| the kit's full DRC deck, extra and density rules, on the top's GDS | no marker | 1,024 markers, all `metal1_pin_Offgrid` inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout; none on the design's shapes or fill (run 13) | met on the design; kit memory listed |
+| equivalence of the routed netlists to the RTL | proved | proved at both levels by the equivalence checker, `scan_en` at 0 (run 14) | met |
+| the kit's density rules on the top's GDS, partitions included | 35% on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, every window | Activ 37.6%, Metal1 to Metal5 47.1 / 45.6 / 46.4 / 44.1 / 42.6%, TopMetal1 30.0%, TopMetal2 31.8%, no window under its minimum; judged by the sign-off command's drc at the top (run 14) | met |
+| the kit's full DRC deck, extra and density rules, on the top's GDS | no marker | 1,024 markers, all `metal1_pin_Offgrid` inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout; none on the design's shapes or fill (run 14) | met on the design; kit memory listed |
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design was signed off at commit 8168cc3, and again, with fill, at the release commit ac03116. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to the RTL (`make equivalence-final`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design was signed off at commit 8168cc3, again with fill at commit ac03116 (release 1.0), and again with the fill kept clear of the clock wires at commit 1254f34 (release 1.1). Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
 Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (the design review's closure rows C1 to C7, and the record "Closure of views, trees and floorplan"): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
 
+Closed in run 14: fill that came up to the clock wires, extracted as grounded metal, raised test_clk's skew in shift to 0.75 ns; the fill now keeps 1.0 um from clock wires on their own layer and the layers above and below, and the skew with the fill is 0.52 ns. The sign-off command's equivalence check rests 219 compare points of the partition and 333 of the top on random runs; the equivalence checker now proves both routed netlists equal to the RTL in full, with `scan_en` at 0. The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (table "Flow timing against the sign-off command" in `runs/`); this is now traced to its end. For an output's hold requirement the flow's timer takes the late clock arrival at the budget's reference register and the sign-off command's timer the early one (the reverse for setup), and the 5% derates on about 3.1 ns of tree make 0.3 ns of difference. Every port path meets the stricter reading.
+
 Open and weak:
 
-- The kit's full deck, run outside the sign-off command on the top's filled GDS (record "Fill, whole sign-off and release runs"), gives 1,024 `metal1_pin_Offgrid` markers, all inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout, whose Metal1 pin shapes lie off the 5 nm grid. The project does not change a kit layout, and no marker lies on the design's own shapes or fill. The sign-off command treats the kit's memories as black boxes and does not see them.
-- Fill is drawn in the GDS only. The parasitics of every timing figure and of the delivered SPEF are extracted from the databases, which hold no fill, so the fill's coupling capacitance is not in them.
+- The kit's full deck, run outside the sign-off command on the top's filled GDS (record "Fill in the extraction, and fill kept clear of the clock wires"), gives 1,024 `metal1_pin_Offgrid` markers, all inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout, whose Metal1 pin shapes lie off the 5 nm grid. The project does not change a kit layout, and no marker lies on the design's own shapes or fill. The sign-off command treats the kit's memories as black boxes and does not see them.
+- Fill is drawn in the GDS only. The sign-off command's timing and the delivered SPEF are extracted from the databases, which hold no fill. Only the project's `make flat-timing-fill` counts it, as grounded metal, which bounds the effect of the floating fill from above.
 - The partition's own sign-off does not judge density: the partition has no TopMetal2, which the top draws over it, so it is judged on the top's GDS with the partitions' fill merged in (`[decks] density = false` at the partition, with that reason).
-- The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (output hold in shift, in the table "Flow timing against the sign-off command" in `runs/`). Between registers the two agree within 0.064 ns. The rest of the port offset was not traced to its end; the flow errs on the safe side there.
 - Mutant survivors: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top, whose bench is the partition's bench. At the top, lost resets on `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
 - The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge, and reset synchronizers that start low from a random state would otherwise never fall. From random starts the design is then cleared in every run (480 of 480 starts, 40 seeds of each of the twelve runs, on the bench just before its throughput figure became a least-squares slope; the reset sequence is the same). The specification's section on resets argues that a real power-up does not reach the earlier failing state; no simulation with a level-sensitive clear was made.
 - The fast corner combines -40 C cells with the kit's -55 C memory views.
-- The equivalence check of the sign-off command rests 219 of 12,088 compare points of the partition and 333 of 17,552 of the top on 20,000 random cycles rather than a proof.
 
 ## Release
 
-Release 1.0 is commit ac03116. From a clean checkout of it, one `make signoff` gave SIGNOFF PASS at both levels with every project check passing, and `signoff run --release` then passed at both levels with nothing open (run 13). The kit's density rules pass on the top's GDS, and the kit's full deck finds nothing on the design's shapes; its only markers are the kit memory's off-grid pins listed above. The layout databases, views and netlists are those of run 11 (commit 8168cc3) to the byte, so the targets table's figures are the release's; the GDS gained fill. The commits after ac03116 change only documents, records and the tools' step list.
+Release 1.1 is commit 1254f34. From a clean checkout of it, one `make signoff` gave SIGNOFF PASS at both levels with every project check passing, the flat timing with the fill and the equivalence of both routed netlists included, and `signoff run --release` then passed at both levels with nothing open (run 14). The kit's density rules pass on the top's GDS, and the kit's full deck finds nothing on the design's shapes or fill. Its only markers are the kit memory's off-grid pins listed above. The layout databases, views and netlists are those of run 11 (commit 8168cc3) to the byte, so the targets table's figures are the release's. Only the GDS changed, whose fill now keeps clear of the clock wires. The commits after 1254f34 change only documents, records, the clock-arrival tables' commit line and the tools' step list.
+
+Release 1.0 (commit ac03116, run 13) had the same databases and fill up to 0.5 um from every wire, which with the fill counted as grounded metal gave test_clk 0.75 ns of skew in shift.
 
 RTL freeze is declared at commit 6e0c422. The only RTL change since is `FIT_LANES` = 1 (commit e5ad090), which the specification's rule for the lane count gives.
 
