@@ -68,7 +68,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the sign-off command's function checks (bench, coverage, mutants) at both levels, takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off of each level with `--record`, the project's own checks, the clock-arrival tables and the hand-off views, and fails if any step failed. `make handoff` writes the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, standalone SDC per mode, and a checksummed `MANIFEST`). Each stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`, with `LEVEL=wce_position` or `LEVEL=wce_top`) is redone only when the content of its inputs changes; `finish` also merges the GDS and draws its metal and Activ fill. The release runs are `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top.toml --release`, each with its own `--out`, after `make signoff`. `make timing-agreement`, `make picture-small`, `make pin-picture`, `make congestion-picture` and `make divider-waves` make the comparison table and the pictures in `runs/` and `doc/images/`.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off of each level with `--record`, the project's own checks, the clock-arrival tables and the hand-off views, and fails if any step failed. `make handoff` writes the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, standalone SDC per mode, and a checksummed `MANIFEST`). Each stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`, with `LEVEL=wce_position` or `LEVEL=wce_top`) is redone only when the content of its inputs changes; `finish` also merges the GDS and draws its metal and Activ fill. The release runs are `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top.toml --release`, each with its own `--out`, after `make signoff`. `make flat-timing-fill` repeats the flat timing and the clock report with each level's fill from its GDS in the extraction, and `make equivalence-final` proves both routed netlists equal to the RTL; `make signoff` runs both. `make timing-agreement`, `make picture-small`, `make pin-picture`, `make congestion-picture` and `make divider-waves` make the comparison table and the pictures in `runs/` and `doc/images/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD, KLayout, ImageMagick, Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The congestion picture also needs Debian's `xvfb`. Everything that names those four tools is kept in `tools/`.
 
