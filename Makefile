@@ -215,7 +215,7 @@ clean-level:
 	rm -rf $(BUILD)
 
 # the project's own checks
-.PHONY: check-floorplan divider-sim reset-xcheck scan-shift check-bad-inputs
+.PHONY: check-floorplan divider-sim reset-xcheck reset-powerup scan-shift check-bad-inputs
 check-floorplan: $(BUILD)/3_place.odb
 	@mkdir -p $(LOGS)
 	INPUT_DB=$(BUILD)/3_place.odb SCAN_REPORT=$(REPORTS)/scan_chains.rpt $(if $(wildcard $(BUILD)/6_final.def),ROUTED_DEF=$(BUILD)/6_final.def) \
@@ -229,6 +229,11 @@ divider-sim:
 reset-xcheck:
 	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/reset_xcheck
 
+# both resets low from a random start state, in the routed netlists, whose
+# cell models clear while the reset is low
+reset-powerup:
+	POWERUP_RUN="$(POWERUP_RUN)" POWERUP_JOBS=$(THREADS) scripts/reset_powerup build/wce_top/6_final.v build/wce_position/6_final.v
+
 SCAN_NETLIST ?= $(lastword $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v))
 SCAN_BLOCKS_wce_top := build/wce_position/6_final.v
 scan-shift:
@@ -238,6 +243,7 @@ check-bad-inputs:
 	tests/scripts/floorplan_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/divider_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/reset_bad_input.sh
+	POWERUP_RUN="$(POWERUP_RUN)" tests/scripts/reset_powerup_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/scan_bad_inputs.sh
 	tests/scripts/clock_tables_bad_input.sh
 	tests/scripts/top_floorplan_bad_input.sh
@@ -275,6 +281,7 @@ signoff:
 	mv build/signoff_record.csv runs/signoff.csv; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) reset-powerup || failed="$$failed reset-powerup"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \
 	$(MAKE) LEVEL=wce_top check-floorplan || failed="$$failed check-floorplan-top"; \
 	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \

@@ -81,6 +81,8 @@ module wce_reset_xcheck_tb;
   int unknown [OUTPUTS];
   real first_unknown [OUTPUTS];
   int samples = 0;
+  int records = 0;
+  int triggers = 0;
   bit checking = 1'b0;
 
   function automatic void sample();
@@ -92,6 +94,12 @@ module wce_reset_xcheck_tb;
     flags[4] = $isunknown(res_last);
     flags[5] = $isunknown(scan_out);
     samples++;
+    if (res_valid === 1'b1) begin
+      records++;
+    end
+    if (trig !== 4'd0) begin
+      triggers++;
+    end
     for (int index = 0; index < OUTPUTS; index++) begin
       if (flags[index]) begin
         if (unknown[index] == 0) begin
@@ -170,6 +178,13 @@ module wce_reset_xcheck_tb;
     $display("STATUS read %0d hclk cycles after the release: %s, data 0x%08h, response %b, bit 0 %b (1 expected)",
              HCLK_CHECKED, done ? "done" : "no ready", status, response, status[0]);
 
+    // nothing is armed, so no record and no trigger
+    if (records > 0 || triggers > 0) begin
+      failures++;
+    end
+    $display("samples with res_valid high: %0d, with a trigger high: %0d (0 expected)", records, triggers);
+
+`ifndef GATE_LEVEL
     // reset and clock nets inside, for the cause of a failure
     $display("");
     $display("at the end: divider_run %s, clk_half %s, clk_qtr %s, rst_smp_domain_n %s, rst_half_domain_n %s, rst_qtr_domain_n %s",
@@ -177,8 +192,10 @@ module wce_reset_xcheck_tb;
              level(dut.rst_half_domain_n), level(dut.rst_qtr_domain_n));
     $display("            rst_host_n %s, rst_fifo_write_n %s, acquisition_ready %s", level(dut.rst_host_n),
              level(dut.rst_fifo_write_n), level(dut.acquisition_ready));
+`endif
+
     if (samples == 0 || failures > 0) begin
-      $display("reset: FAIL (%0d of %0d items: unknown outputs and the STATUS read)", failures, OUTPUTS + 1);
+      $display("reset: FAIL (%0d of %0d items: unknown outputs, the STATUS read, records and triggers)", failures, OUTPUTS + 2);
       $error("reset: %0d faults", failures);
     end else begin
       $display("reset: PASS (%0d samples over %0d hclk cycles)", samples, HCLK_CHECKED);
