@@ -174,7 +174,7 @@ In the same worktree, after the whole sign-off, the sign-off command was run on 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS wce_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top's drc ran the main and the density rules (``ran 590 KLayout rules, density``) with no marker. At both levels it notes that the kit's extra rules were not run, since the release has over 10,000 cells, and at the partition that density was not checked. The mutant draws of the release runs left the survivors that the README lists: at the partition the lost reset on ``u_selector.seg_last``, and at the top the lost resets on ``trig``, the ring's oldest address and the lead line, and ``fifo_write`` stuck at 1. Both mutant checks passed.
+The top's drc ran the main and the density rules (``ran 590 KLayout rules, density``) with no marker. At both levels it notes that the kit's extra rules were not run, since the release has over 10,000 cells, and at the partition that density was not checked. The mutant draws of the release runs (here and in run 15) left the survivors that the README lists: at the partition the lost reset on ``u_selector.seg_last``, and at the top the lost resets on ``trig``, the ring's oldest address and the lead line, and ``fifo_write`` stuck at 1. Both mutant checks passed.
 
 The kit's full deck
 -------------------
@@ -191,4 +191,4 @@ All 1,024 markers lie in the cell ``RM_IHPSG13_1P_512x64_c2_bm_bist``, the kit's
 Release
 -------
 
-The release bars of the sign-off command pass at both levels on the layouts of commit 1254f34, the kit's density rules pass on the top's GDS, the kit's full deck finds nothing on the design's own shapes, and the project's timing with the fill in the extraction passes. Commit 1254f34 is released as 1.1. The one item left is the kit memory's off-grid pin shapes above.
+The release bars of the sign-off command pass at both levels on the layouts of commit 1254f34, the kit's density rules pass on the top's GDS, the kit's full deck finds nothing on the design's own shapes, and the project's timing with the fill in the extraction passes. The release itself was taken from the next whole sign-off run, which adds one project check on the same layouts (record "Power-up reset from random start states"). The one item left is the kit memory's off-grid pin shapes above.

@@ -8,7 +8,7 @@ The picture is the top's final layout, drawn by `make picture-small`. The full l
 
 ## Targets and results
 
-Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Runs 13 and 14, the same from clean checkouts of commits ac03116 and 1254f34, rebuilt the same layout databases to the byte and recorded the same sign-off figures. Run 13 added fill to the GDS (record "Fill, whole sign-off and release runs"), and run 14 keeps the fill clear of the clock wires and times the layouts with the fill in the extraction (record "Fill in the extraction, and fill kept clear of the clock wires"). Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+Every figure is from run 11, one `make signoff` from a clean checkout of commit 8168cc3 (the record "Whole sign-off from a clean checkout" in `runs/`), unless the row names another run. Runs 13, 14 and 15, the same from clean checkouts of commits ac03116, 1254f34 and d631e5f, rebuilt the same layout databases to the byte and recorded the same sign-off figures. Run 13 added fill to the GDS (record "Fill, whole sign-off and release runs"), and run 14 keeps the fill clear of the clock wires and times the layouts with the fill in the extraction (record "Fill in the extraction, and fill kept clear of the clock wires"). Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -36,11 +36,13 @@ Every figure is from run 11, one `make signoff` from a clean checkout of commit 
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to the RTL (`make equivalence-final`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design was signed off at commit 8168cc3, again with fill at commit ac03116 (release 1.0), and again with the fill kept clear of the clock wires at commit 1254f34 (release 1.1). Each project check was seen to fail on the bad inputs in `tests/scripts/`.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout, and every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to the RTL (`make equivalence-final`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup` and `make scan-shift` at both levels. `signoff/pending` holds no row. The design was signed off at commit 8168cc3, again with fill at commit ac03116 (release 1.0), again with the fill kept clear of the clock wires at commit 1254f34 (run 14), and with the power-up reset check added at commit d631e5f (run 15, release 1.1). Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
 Closed since the first layouts that passed the sign-off command (runs 6 to 8), each at its cause (the design review's closure rows C1 to C7, and the record "Closure of views, trees and floorplan"): the flat hold miss in shift (missing check arcs in the partition's views), the port setup miss on the view (the flow lacked the functional budgets of the scan ports), the clk_smp skew at the chain end registers, the channel width, the top's global-routing overflow, the via resistance of the flow's extraction, and the `test_clk` trunk's balance against the hclk tree. `FIT_LANES` is 1, the lane count nearest the planned size.
 
 Closed in run 14: fill that came up to the clock wires, extracted as grounded metal, raised test_clk's skew in shift to 0.75 ns; the fill now keeps 1.0 um from clock wires on their own layer and the layers above and below, and the skew with the fill is 0.52 ns. The sign-off command's equivalence check rests 219 compare points of the partition and 333 of the top on random runs; the equivalence checker now proves both routed netlists equal to the RTL in full, with `scan_en` at 0. The flow's timing of the top's port paths reads up to 0.381 ns worse than the sign-off command's (table "Flow timing against the sign-off command" in `runs/`); this is now traced to its end. For an output's hold requirement the flow's timer takes the late clock arrival at the budget's reference register and the sign-off command's timer the early one (the reverse for setup), and the 5% derates on about 3.1 ns of tree make 0.3 ns of difference. Every port path meets the stricter reading.
+
+Closed in run 15: the power-up reset was not simulated with a clear that acts on the reset's level. `make reset-powerup` now starts the routed netlists, whose kit cell models clear while the reset is low, from 24 random start states with both resets low from time 0, and every start leaves reset with STATUS ready and no record or trigger before anything is armed. The same check fails on the RTL, which clears only on the reset's falling edge, in one of four starts, and on the routed netlists when the resets are never asserted.
 
 Open and weak:
 
@@ -49,12 +51,12 @@ Open and weak:
 - The partition's own sign-off does not judge density: the partition has no TopMetal2, which the top draws over it, so it is judged on the top's GDS with the partitions' fill merged in (`[decks] density = false` at the partition, with that reason).
 - Mutant survivors: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top, whose bench is the partition's bench. At the top, lost resets on `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
-- The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge, and reset synchronizers that start low from a random state would otherwise never fall. From random starts the design is then cleared in every run (480 of 480 starts, 40 seeds of each of the twelve runs, on the bench just before its throughput figure became a least-squares slope; the reset sequence is the same). The specification's section on resets argues that a real power-up does not reach the earlier failing state; no simulation with a level-sensitive clear was made.
+- The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge, and reset synchronizers that start low from a random state would otherwise never fall. From random starts the design is then cleared in every run (480 of 480 starts, 40 seeds of each of the twelve runs, on the bench just before its throughput figure became a least-squares slope; the reset sequence is the same). The testbench itself never starts with a reset low; the power-up case is covered at gate level only, by `make reset-powerup` (see below), which checks the reset outcome and not the bench's traffic.
 - The fast corner combines -40 C cells with the kit's -55 C memory views.
 
 ## Release
 
-Release 1.1 is commit 1254f34. From a clean checkout of it, one `make signoff` gave SIGNOFF PASS at both levels with every project check passing, the flat timing with the fill and the equivalence of both routed netlists included, and `signoff run --release` then passed at both levels with nothing open (run 14). The kit's density rules pass on the top's GDS, and the kit's full deck finds nothing on the design's shapes or fill. Its only markers are the kit memory's off-grid pins listed above. The layout databases, views and netlists are those of run 11 (commit 8168cc3) to the byte, so the targets table's figures are the release's. Only the GDS changed, whose fill now keeps clear of the clock wires. The commits after 1254f34 change only documents, records, the clock-arrival tables' commit line and the tools' step list.
+Release 1.1 is commit d631e5f. From a clean checkout of it, one `make signoff` gave SIGNOFF PASS at both levels with every project check passing, the flat timing with the fill, the equivalence of both routed netlists and the power-up reset check included, and `signoff run --release` then passed at both levels with nothing open (run 15, record "Power-up reset from random start states"). The kit's density rules pass on the top's GDS, and the kit's full deck (run 14, on the same GDS to the byte) finds nothing on the design's shapes or fill. Its only markers are the kit memory's off-grid pins listed above. The layout databases, views and netlists are those of run 11 (commit 8168cc3) to the byte, so the targets table's figures are the release's. Only the GDS changed, whose fill now keeps clear of the clock wires. The commits after d631e5f change only documents, records and the clock-arrival tables' commit line.
 
 Release 1.0 (commit ac03116, run 13) had the same databases and fill up to 0.5 um from every wire, which with the fill counted as grounded metal gave test_clk 0.75 ns of skew in shift.
 
