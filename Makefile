@@ -102,6 +102,8 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FLOW_COMMON := flow/load.tcl
+# the functional ECO of the top finishes its own database the same way
+FINISH_INPUT ?= $(BUILD)/5_eco.odb
 SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.tcl)
 
 $(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SYNTHESIS_LIBS) $(SYNTHESIS_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
@@ -110,7 +112,7 @@ $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) f
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS) $(GLOBAL_ROUTE_ADJUSTMENTS)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl),$(THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ROUTING_LAYERS)))
-$(eval $(call stamp,finish,$(BUILD)/5_eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py flow/fill_gds.py $(filter %/6_final.gds,$(MACRO_GDS)),$(THREADS) $(FILL_BLOCKS)))
+$(eval $(call stamp,finish,$(FINISH_INPUT) $(SDC_FILES) $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py flow/fill_gds.py $(filter %/6_final.gds,$(MACRO_GDS)),$(THREADS) $(FILL_BLOCKS)))
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl flow/view_sdc.py,$(THREADS)))
 PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
 $(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
@@ -152,7 +154,7 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sha
-	$(call layout_stage,INPUT_DB=$(BUILD)/5_eco.odb CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
+	$(call layout_stage,INPUT_DB=$(FINISH_INPUT) CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_merged.gds --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1 || { tail -20 $(LOGS)/6_merge_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_merge_gds.log
@@ -348,3 +350,4 @@ flat-timing-fill:
 # hand-off views and deliverables
 include flow/handoff.mk
 include flow/agreement.mk
+include flow/eco.mk
