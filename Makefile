@@ -251,6 +251,7 @@ check-bad-inputs:
 	tests/scripts/top_floorplan_bad_input.sh
 	tests/scripts/timing_agreement_bad_input.sh
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/fill_bad_inputs.sh
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/eco_bench_bad_input.sh
 
 # continuous integration: function at both levels, the partition through
 # global placement with its checks and equivalence, and the early constraint

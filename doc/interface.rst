@@ -42,7 +42,7 @@ Top ports
    * - ``trig[3:0]``
      - out
      - clk_smp
-     - bit P pulses high for one cycle when position P accepts a trigger
+     - bit P is high for two cycles when position P accepts a trigger
    * - ``hclk``
      - in
      -
@@ -182,7 +182,11 @@ The trigger watches the corrected samples of channel ``trig_ch`` (3 never trigge
 * rising (``trig_fall`` = 0): ``prev < level``, ``cur >= level`` and ``cur - prev >= slope``
 * falling (``trig_fall`` = 1): ``prev > level``, ``cur <= level`` and ``prev - cur >= slope``
 
-with differences in 17 bits and ``slope`` unsigned. A trigger is accepted only in state WAIT (see Capture). ``trig[P]`` is high for one clk_smp cycle exactly 6 clk_smp cycles after the sample that caused it: if the sample is captured at the ``smpP_data`` pins on clk_smp edge ``t``, ``trig[P]`` is high in the cycle after edge ``t+5``. The six registers are the top's port register, the offset subtraction, the multiplier's partial products, the multiplier sum with rounding and saturation, the partition's decision register and the top's output register.
+with differences in 17 bits and ``slope`` unsigned. A trigger is accepted only in state WAIT (see Capture). ``trig[P]`` rises 6 clk_smp cycles after the sample that caused it and stays high for exactly two clk_smp cycles. If the sample is captured at the ``smpP_data`` pins on clk_smp edge ``t``, ``trig[P]`` is high in the cycles after edges ``t+5`` and ``t+6`` and low after edge ``t+7``. The six registers are the top's port register, the offset subtraction, the multiplier's partial products, the multiplier sum with rounding and saturation, the partition's decision register and the top's output register. The output register takes the partition's decision of the cycle and of the cycle before, which gives the second cycle high. An acquisition reset clears ``trig`` at once, so it can cut a pulse to one cycle or remove it.
+
+The pulses of one position never overlap. With this output register, a second accepted trigger one cycle after the first would keep ``trig[P]`` high for three cycles, one two cycles after it would keep it high for four, and one three cycles after it would give two pulses with one low cycle between them. Such a trigger cannot arrive, because a position accepts a trigger only in WAIT. After the trigger sample it writes the 255 - ``pre`` samples of POST, sends the 136 words of its packet at one word a clk_half cycle at most, and writes ``pre`` samples in FILL before it waits again. Each valid sample takes at least one clk_smp cycle and each clk_half cycle is two, and a new arm can change ``pre`` between the two captures within 16 + ``lead`` <= ``pre`` <= 128. Two accepted triggers of one position, and the rises of their pulses, are therefore at least (256 - 128) + 272 + 16 = 416 clk_smp cycles apart, and 528 cycles apart under automatic re-arms, which keep ``pre``. An acquisition reset between them clears the capture and the pulse.
+
+Releases up to 1.1 held ``trig[P]`` high for one cycle and read ID as 0x5743_4501.
 
 Capture
 ~~~~~~~
@@ -325,7 +329,7 @@ The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` ar
    * - 0x000
      - ID
      - RO
-     - 0x5743_4501
+     - 0x5743_4502. Bits 7:0 are the layout revision (0x02), bits 31:8 are 0x574345.
    * - 0x004
      - STATUS
      - RO

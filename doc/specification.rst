@@ -164,7 +164,7 @@ A position (``wce_position``) holds these units:
 
 The extraction and energy window starts ``lead`` samples before the trigger. A trigger set at mid-level lies inside the edge. With a 20-sample ramp from 0 to 10,000 and the level at 5,000, the 16 samples before the trigger include nine from the ramp, the base comes out as 1,406 and the 10% point lies before the trigger, so a window that starts at the trigger reports an edge of 9 samples for one of 16. A lead of 16 takes the base from the flat part before the edge and starts the 10% search and the energy window ahead of it.
 
-The trigger latency is fixed at 6 clk_smp cycles from a sample at the ``smp`` pins to ``trig``: the port register in the top, offset subtraction, multiplier partial products, multiplier sum with rounding and saturation, the decision register in the partition and the output register in the top. One further cycle stays in reserve against the 7-cycle limit.
+The trigger latency is fixed at 6 clk_smp cycles from a sample at the ``smp`` pins to the rise of ``trig``: the port register in the top, offset subtraction, multiplier partial products, multiplier sum with rounding and saturation, the decision register in the partition and the output register in the top. One further cycle stays in reserve against the 7-cycle limit.
 
 The top (``wce_top``) holds these units:
 
