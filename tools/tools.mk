@@ -21,7 +21,7 @@ ROUTED_REPAIR := tools/routed_repair.tcl
 # equivalence
 # the RTL as the reference of the equivalence check, scan outputs removed
 REFERENCE_RUN = $(SYNTHESIS_TOOL) ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-  $(foreach box,$(BLACKBOXES),--blackbox $(box)) --remove-port $(SCAN_OUTPUTS) -o $(1) $(SOURCES)
+  $(foreach box,$(BLACKBOXES),--blackbox $(box)) $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) $(SOURCES)
 EQUIVALENCE_RUN = $(EQUIVALENCE_TOOL) --config
 
 # job for the equivalence check: reference and netlist lie one folder below
