@@ -207,8 +207,8 @@ equivalence:
 equivalence-final:
 	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/6_final.v \
 	  EQUIVALENCE_DIR=build/wce_position/equivalence_final EQUIVALENCE_LOG=build/wce_position/logs/equivalence_final.log
-	$(MAKE) LEVEL=wce_top equivalence EQUIVALENCE_NETLIST=build/wce_top/6_final.v \
-	  EQUIVALENCE_DIR=build/wce_top/equivalence_final EQUIVALENCE_LOG=build/wce_top/logs/equivalence_final.log
+	$(if $(filter eco,$(EQUIVALENCE_TOP)),$(MAKE) equivalence-eco,$(MAKE) LEVEL=wce_top equivalence EQUIVALENCE_NETLIST=build/wce_top/6_final.v \
+	  EQUIVALENCE_DIR=build/wce_top/equivalence_final EQUIVALENCE_LOG=build/wce_top/logs/equivalence_final.log)
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -218,9 +218,11 @@ clean-level:
 
 # the project's own checks
 .PHONY: check-floorplan divider-sim reset-xcheck reset-powerup scan-shift check-bad-inputs
-check-floorplan: $(BUILD)/3_place.odb
+FLOORPLAN_DB ?= $(BUILD)/3_place.odb
+FLOORPLAN_ROUTED_DEF ?= $(wildcard $(BUILD)/6_final.def)
+check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(LOGS)
-	INPUT_DB=$(BUILD)/3_place.odb SCAN_REPORT=$(REPORTS)/scan_chains.rpt $(if $(wildcard $(BUILD)/6_final.def),ROUTED_DEF=$(BUILD)/6_final.def) \
+	INPUT_DB=$(FLOORPLAN_DB) SCAN_REPORT=$(REPORTS)/scan_chains.rpt $(if $(FLOORPLAN_ROUTED_DEF),ROUTED_DEF=$(FLOORPLAN_ROUTED_DEF)) \
 	  timeout 300 $(ROUTER_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \
 	  { tail -40 $(LOGS)/check_floorplan.log; grep -q '^check_floorplan:' $(LOGS)/check_floorplan.log || echo "check_floorplan: FAIL (no verdict, see $(LOGS)/check_floorplan.log)"; exit 1; }
 	@sed -n '/^layout/,$$p' $(LOGS)/check_floorplan.log
@@ -228,18 +230,20 @@ check-floorplan: $(BUILD)/3_place.odb
 divider-sim:
 	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/divider_sim
 
+RESET_DESIGN ?= designs/wce_top.json
 reset-xcheck:
-	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/reset_xcheck
+	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/reset_xcheck $(RESET_DESIGN)
 
+POWERUP_TOP ?= build/wce_top/6_final.v
 # both resets low from a random start state, in the routed netlists, whose
 # cell models clear while the reset is low
 reset-powerup:
-	POWERUP_RUN="$(POWERUP_RUN)" POWERUP_JOBS=$(THREADS) scripts/reset_powerup build/wce_top/6_final.v build/wce_position/6_final.v
+	POWERUP_RUN="$(POWERUP_RUN)" POWERUP_JOBS=$(THREADS) scripts/reset_powerup $(POWERUP_TOP) build/wce_position/6_final.v
 
 SCAN_NETLIST ?= $(lastword $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v))
 SCAN_BLOCKS_wce_top := build/wce_position/6_final.v
 scan-shift:
-	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/scan_shift $(LEVEL) $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
+	$(if $(SCAN_REPORT),SCAN_REPORT=$(SCAN_REPORT)) SIMULATION_RUN="$(SIMULATION_RUN)" scripts/scan_shift $(LEVEL) $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
 
 check-bad-inputs:
 	tests/scripts/floorplan_bad_inputs.sh
@@ -252,6 +256,12 @@ check-bad-inputs:
 	tests/scripts/timing_agreement_bad_input.sh
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/fill_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/eco_bench_bad_input.sh
+	tests/scripts/eco_moved_bad_input.sh
+
+# bad inputs of the ECO's own checks that need both tops built
+.PHONY: check-eco-bad-inputs
+check-eco-bad-inputs:
+	tests/scripts/eco_release_equivalence_bad_input.sh
 
 # continuous integration: function at both levels, the partition through
 # global placement with its checks and equivalence, and the early constraint
@@ -268,33 +278,40 @@ ci:
 	$(MAKE) LEVEL=wce_top synth
 	signoff run signoff/wce_top.toml --early build/wce_top/1_synth.v -D position_libs=$(CI_OUT)/no_views -j $(THREADS) --out $(CI_OUT)/wce_top_early
 
-# every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks; every step runs, and the target fails if any failed.
-# Each sign-off run records its figures, and a recording run writes only its
-# own level, so the partition's rows are kept aside and merged back.
+# every level from a clean checkout to GDS, the top's functional ECO
+# included, then the sign-off command and the project's own checks on the
+# partition and the ECO's top; every step runs, and the target fails if any
+# failed. Each sign-off run records its figures, and a recording run writes
+# only its own rows, so the other configurations' rows are kept aside and
+# merged back.
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=wce_position finish views picture
-	$(MAKE) LEVEL=wce_top finish picture
+	$(MAKE) LEVEL=wce_top finish
+	$(MAKE) eco
+	$(ECO_MAKE) picture PICTURE_DEF=$(ECO_BUILD)/6_final.def
 	failed=""; \
-	signoff run signoff/wce_position.toml -j $(THREADS) --record || failed="$$failed wce_position"; \
-	cp runs/signoff.csv build/signoff_record_wce_position.csv; \
-	signoff run signoff/wce_top.toml -j $(THREADS) --record || failed="$$failed wce_top"; \
-	{ grep -v '^wce_position,' runs/signoff.csv; grep '^wce_position,' build/signoff_record_wce_position.csv; } > build/signoff_record.csv; \
-	mv build/signoff_record.csv runs/signoff.csv; \
+	for name in wce_position wce_top_eco; do \
+	  cp runs/signoff.csv build/signoff_record_before.csv; \
+	  signoff run signoff/$$name.toml -j $(THREADS) --record || failed="$$failed $$name"; \
+	  { grep -v "^$$name," build/signoff_record_before.csv; grep "^$$name," runs/signoff.csv; } > build/signoff_record.csv; \
+	  { head -1 build/signoff_record.csv; tail -n +2 build/signoff_record.csv | grep -v '^name,' | sort; } > runs/signoff.csv; \
+	done; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
-	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
-	$(MAKE) reset-powerup || failed="$$failed reset-powerup"; \
+	$(MAKE) reset-xcheck RESET_DESIGN=designs/wce_top_eco.json || failed="$$failed reset-xcheck"; \
+	$(MAKE) reset-powerup POWERUP_TOP=$(ECO_BUILD)/6_final.v || failed="$$failed reset-powerup"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \
-	$(MAKE) LEVEL=wce_top check-floorplan || failed="$$failed check-floorplan-top"; \
+	$(MAKE) LEVEL=wce_top check-floorplan FLOORPLAN_DB=$(ECO_BUILD)/6_final.odb FLOORPLAN_ROUTED_DEF=$(ECO_BUILD)/6_final.def || failed="$$failed check-floorplan-top"; \
 	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \
-	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=build/wce_top/6_final.v || failed="$$failed scan-shift-top"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) clock-report || failed="$$failed clock-report"; \
-	$(MAKE) flat-timing-fill || failed="$$failed flat-timing-fill"; \
-	$(MAKE) equivalence-final || failed="$$failed equivalence-final"; \
+	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt || failed="$$failed scan-shift-top"; \
+	$(MAKE) flat-timing FLAT_TOP_DB=$(ECO_BUILD)/6_final.odb || failed="$$failed flat-timing"; \
+	$(MAKE) clock-report FLAT_TOP_DB=$(ECO_BUILD)/6_final.odb || failed="$$failed clock-report"; \
+	$(MAKE) flat-timing-fill FILL_TOP=$(ECO_BUILD) || failed="$$failed flat-timing-fill"; \
+	$(MAKE) equivalence-final EQUIVALENCE_TOP=eco || failed="$$failed equivalence-final"; \
+	$(MAKE) equivalence-eco-release || failed="$$failed equivalence-eco-release"; \
+	$(MAKE) LEVEL=wce_top eco-check || failed="$$failed eco-check"; \
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) handoff HANDOFF_FROM_wce_top=$(ECO_BUILD) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # flat timing and the clock report
@@ -342,11 +359,12 @@ check-flat-bad-inputs: flat-parasitics
 # flat timing and the clock report of the final layouts, with the GDS's fill in
 # the extraction
 .PHONY: flat-timing-fill
+FILL_TOP ?= build/wce_top
 flat-timing-fill:
 	@mkdir -p build/flat_fill
 	$(PYTHON_EXE) scripts/fill_shapes.py build/wce_position/6_final.gds build/flat_fill/wce_position.fill --cell wce_position
-	$(PYTHON_EXE) scripts/fill_shapes.py build/wce_top/6_final.gds build/flat_fill/wce_top.fill --cell wce_top
-	$(MAKE) flat-timing clock-report FLAT=build/flat_fill FLAT_WITH_FILL=1 FLAT_TOP_DB=build/wce_top/6_final.odb
+	$(PYTHON_EXE) scripts/fill_shapes.py $(FILL_TOP)/6_final.gds build/flat_fill/wce_top.fill --cell wce_top
+	$(MAKE) flat-timing clock-report FLAT=build/flat_fill FLAT_WITH_FILL=1 FLAT_TOP_DB=$(FILL_TOP)/6_final.odb
 
 # hand-off views and deliverables
 include flow/handoff.mk

@@ -67,3 +67,37 @@ $(ECO_BUILD)/functional_eco.odb: $(ECO_STAMPS)/layout.sha
 	  NETLIST_UPDATE=$(ECO_NETLIST_UPDATE) RELEASE_CHAINS=$(RELEASE_BUILD)/reports/scan_chains.rpt,flow/functional_eco.tcl,functional_eco)
 	@sed -n '/^cells added/p;/^cells removed/p;/^cells of the release/p;/^fill cells/p;/^nets routed/p' $(ECO_REPORTS)/eco_changes.rpt
 	@cat $(ECO_REPORTS)/eco_slack.rpt
+
+# what the change did to the layout: every released instance in place, and the
+# GDS difference of release and ECO by layer
+.PHONY: eco-check equivalence-eco equivalence-eco-release
+eco-check:
+	python3 scripts/eco_moved.py $(RELEASE_BUILD)/6_final.def $(ECO_BUILD)/6_final.def > $(ECO_REPORTS)/eco_moved.rpt || { tail -5 $(ECO_REPORTS)/eco_moved.rpt; exit 1; }
+	@grep -v '^  added' $(ECO_REPORTS)/eco_moved.rpt
+	$(PYTHON_EXE) scripts/gds_xor.py $(RELEASE_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds > $(ECO_REPORTS)/gds_xor.rpt || { tail -5 $(ECO_REPORTS)/gds_xor.rpt; exit 1; }
+	@tail -1 $(ECO_REPORTS)/gds_xor.rpt
+
+# the routed ECO netlist against the changed RTL, and against the release's
+# RTL, where only the trig and read-data points may differ
+equivalence-eco:
+	$(ECO_MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO_BUILD)/6_final.v \
+	  EQUIVALENCE_DIR=$(ECO_BUILD)/equivalence_final EQUIVALENCE_LOG=$(ECO_LOGS)/equivalence_final.log
+
+# The full comparison must fail there alone; with the trig outputs taken off
+# both designs it must fail at the read data, and with the read data taken
+# off at trig; with both taken off it must prove the designs equal.
+ECO_RELEASE_NETLIST ?= $(ECO_BUILD)/6_final.v
+ECO_RELEASE_DIR ?= $(ECO_BUILD)/equivalence_release
+define eco_release_case
+	-$(MAKE) LEVEL=wce_top equivalence EQUIVALENCE_NETLIST=$(ECO_RELEASE_NETLIST) SCAN_OUTPUTS="scan_out $(2)" \
+	  EQUIVALENCE_DIR=$(ECO_RELEASE_DIR)/$(1) EQUIVALENCE_LOG=$(ECO_RELEASE_DIR)/$(1).log > $(ECO_RELEASE_DIR)/$(1)_make.log 2>&1
+endef
+equivalence-eco-release:
+	rm -rf $(ECO_RELEASE_DIR) && mkdir -p $(ECO_RELEASE_DIR)
+	$(call eco_release_case,full,)
+	$(call eco_release_case,without_trig,trig)
+	$(call eco_release_case,without_read_data,hrdata)
+	$(call eco_release_case,without_both,trig hrdata)
+	python3 scripts/eco_release_equivalence.py --differs trig,hrdata $(ECO_RELEASE_DIR)/full/report.json \
+	  --differs hrdata $(ECO_RELEASE_DIR)/without_trig/report.json --differs trig $(ECO_RELEASE_DIR)/without_read_data/report.json \
+	  --equal $(ECO_RELEASE_DIR)/without_both/report.json | tee $(ECO_RELEASE_DIR)/verdict.txt

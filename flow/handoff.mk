@@ -78,10 +78,14 @@ handoff-sdc-check:
 
 # tables of clock arrival at the inter-domain registers, from the clock report
 # of each case; LAYOUT_COMMIT names the commit that the layouts were built at
-CLOCK_TABLES := doc/clock_arrival
+# make signoff writes them into the build folder, so that a run from a clean
+# checkout leaves the tracked copies in doc/ as they are; they are copied
+# there with CLOCK_TABLES=doc/clock_arrival once a run has made them
+CLOCK_TABLES ?= build/clock_arrival
 LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
 .PHONY: clock-arrival-tables
 clock-arrival-tables:
+	mkdir -p $(CLOCK_TABLES)
 	python3 scripts/clock_tables.py --out $(CLOCK_TABLES) --commit "$(LAYOUT_COMMIT)" \
 	  $(foreach case,$(FLAT_CASES),$(FLAT)/clock_arrival_$(case).rpt)
 
