@@ -17,8 +17,10 @@ gds = "build/wce_top_eco/6_final.gds"
 # the released layout that the change starts from
 [frozen]
 start = "build/wce_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional change made on the routed layout of the release: no cell of the release moves or goes"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_west.trig_delayed*"]
+reason = "a functional change made on the routed layout of the release: no cell of the release moves or goes, the clock tree keeps its cells and places and gains only the four new registers as sinks (the exception), and the change is routed below TopMetal1"
 
 [[mode]]
 name = "func"
