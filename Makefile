@@ -263,15 +263,17 @@ check-bad-inputs:
 check-eco-bad-inputs:
 	tests/scripts/eco_release_equivalence_bad_input.sh
 
-# continuous integration: function at both levels, the partition through
-# global placement with its checks and equivalence, and the early constraint
-# runs of both levels
+# continuous integration: function at both levels and on the ECO's changed
+# sources, the partition through global placement with its checks and
+# equivalence, and the early constraint runs of both levels
 CI_OUT := build/ci
 .PHONY: ci
 ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_function
 	signoff run signoff/wce_position.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_position_function
+	$(MAKE) eco-sources
+	signoff run signoff/wce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_eco_function
 	$(MAKE) LEVEL=wce_position ci-flow check-floorplan
 	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/3_place.v
 	signoff run signoff/wce_position.toml --early build/wce_position/3_place.def -j $(THREADS) --out $(CI_OUT)/wce_position_early
