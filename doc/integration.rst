@@ -3,6 +3,20 @@ Integration notes
 
 Bosten-WCE is handed to chip integration as one hard macro, ``wce_top``. It contains the four partitions ``u_position0`` to ``u_position3`` in a column along its west side, seventeen memories, and the top's own logic in the east region. The block has one supply pair, signal pins on its west and east edges only, and no pin on the north or south edge. The ports, registers and reset effects are given in the interface specification, and the clocks, floorplan and scan in the specification.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes two things that are seen at the ports, made as a functional ECO of the top on the routed layout of release 1.1.
+
+* ``trig[P]`` is high for two clk_smp cycles, so that a front end that takes it on a clock of half the sample rate cannot miss it. It rises in the same cycle as before, after edge ``t+5`` for a sample captured at edge ``t``, and falls after edge ``t+7``. The interface specification, section Trigger, gives what a second trigger during the pulse would give and why none can come.
+* ID reads 0x5743_4502. Bits 7:0 give the layout revision, 0x02.
+
+The partition, its layout and its views are those of release 1.1 to the byte. In the top, four registers ``u_west.trig_delayed[0]`` to ``[3]`` and four OR gates stand beside the west port registers, and two AND gates in the register file's read logic. Eight buffers give the new registers their reset and scan enable from branches of those trees with room, and eight antenna cells stand beside the new loads of the partitions' ``trig`` pins. No cell of release 1.1 moved, changed its size or was removed, apart from 48 fill cells where the new cells stand. The outline, the pins, the supply grid, the clock tree's cells and every wire on TopMetal1 and TopMetal2 are unchanged, and the sign-off command's frozen check holds them to the layout of release 1.1. The ECO record in ``runs/`` lists the cells, the rerouted nets and the difference of the two GDS files.
+
+The ``trig`` outputs leave the same output registers over the same wires as in release 1.1, so their output budget is met as before. ``hrdata[0]`` and ``hrdata[1]`` pass one more gate. With the flow's extraction at the slow corner their output paths have +6.21 and +5.98 ns of setup slack (release 1.1: +6.34 and +6.04 ns) and +0.44 and +0.40 ns of hold slack (+0.39 and +0.38 ns). The new registers add one register each to chains 8 and 9 of the top at two places, so those chains hold 1,927 and 1,928 registers (table in Scan).
+
+The hand-off views of release 1.2 are written from the ECO's layout. Figures below that name the run of commit 8168cc3 hold for release 1.2 wherever the ECO does not change them: the partition throughout, and the top's outline, pins, grid and clock tree.
+
 Outline and pins
 ----------------
 
@@ -294,12 +308,12 @@ The block has twelve chains. Chains 0 to 7 run through the partitions, chain 2P+
      - the top's acquisition registers
      - ``u_writer3.entry0_data[44]``
      - ``u_writer2.entry0_data[8]``
-     - 1,925
+     - 1,927 (1,925 in release 1.1)
    * - 9
      - the top's acquisition registers
      - ``u_fit.u_read.response_position[1]``
      - ``u_writer0.entry0_data[15]``
-     - 1,926
+     - 1,928 (1,926 in release 1.1)
    * - 10
      - the top's hclk registers
      - ``u_regs.g_position[3].trig[3]``
@@ -311,7 +325,7 @@ The block has twelve chains. Chains 0 to 7 run through the partitions, chain 2P+
      - ``u_regs.g_position[0].corr0[1]``
      - 560
 
-The lengths and end registers are those of the chain reports of both levels in the whole sign-off run of commit 8168cc3. The partition's chains hold 1,917 and 1,918 registers, and the top adds its entry and exit register to each. The project's scan-shift check of the same run shifts every chain of the top's final netlist in simulation, measures these lengths, and finds no chain inverting and no mismatch. The longest chain, 1,926 registers, sets the time to load or unload every chain, 77.0 us at 25 MHz.
+The lengths and end registers are those of the chain reports of both levels in the whole sign-off run of commit 8168cc3, with the four registers of release 1.2 in chains 8 and 9, each right after the west port register beside it: ``u_west.trig_delayed[3]`` and ``[2]`` in chain 8 after ``u_west.smp_data[159]`` and ``[108]``, ``u_west.trig_delayed[1]`` and ``[0]`` in chain 9 after ``u_west.smp_valid[1]`` and ``u_west.trig[0]``. The partition's chains hold 1,917 and 1,918 registers, and the top adds its entry and exit register to each. The project's scan-shift check shifts every chain of the top's final netlist in simulation, measures these lengths, and finds no chain inverting and no mismatch, on the layouts of release 1.1 and of release 1.2. The longest chain, 1,928 registers, sets the time to load or unload every chain, 77.1 us at 25 MHz.
 
 Power
 -----

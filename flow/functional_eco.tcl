@@ -549,7 +549,7 @@ foreach inst [$block getInsts] {
   }
   foreach pin {D SCD} {
     if { [$inst findITerm $pin] ne "NULL" } {
-      lappend points "[$inst getName]/$pin"
+      lappend points [get_full_name [get_pins "[$inst getName]/$pin"]]
     }
   }
 }
