@@ -23,7 +23,7 @@ $(ECO_SOURCE_DIR)/patched.sha: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 # the changed RTL, synthesized as the release's was; every make call on the
 # ECO's build folder names the changed sources, or its synthesis stage would
 # take the released ones
-ECO_MAKE = $(MAKE) LEVEL=wce_top BUILD=$(ECO_BUILD) SOURCES="$(ECO_SOURCES)"
+ECO_MAKE = $(MAKE) LEVEL=wce_top BUILD=$(ECO_BUILD) SOURCES="$(ECO_SOURCES)" FINISH_INPUT=$(ECO_BUILD)/functional_eco.odb
 eco-synth: eco-sources
 	$(ECO_MAKE) synth
 
@@ -32,7 +32,7 @@ eco:
 	$(MAKE) LEVEL=wce_top finish
 	$(MAKE) eco-synth
 	$(MAKE) LEVEL=wce_top eco-layout
-	$(ECO_MAKE) FINISH_INPUT=$(ECO_BUILD)/functional_eco.odb finish
+	$(ECO_MAKE) finish
 
 define eco_stamp
 $(ECO_STAMPS)/$(1).sha: $(2) FORCE
