@@ -290,7 +290,7 @@ ci:
 signoff:
 	$(MAKE) LEVEL=wce_position finish views picture
 	$(MAKE) LEVEL=wce_top finish
-	$(MAKE) eco
+	$(MAKE) functional-eco
 	$(ECO_MAKE) picture PICTURE_DEF=$(ECO_BUILD)/6_final.def
 	failed=""; \
 	for name in wce_position wce_top_eco; do \

@@ -12,7 +12,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/wce_top.json"))["files"]))'))
 
-.PHONY: eco eco-sources eco-synth eco-layout
+.PHONY: functional-eco eco-sources eco-synth eco-layout
 eco-sources: $(ECO_SOURCE_DIR)/patched.sha
 $(ECO_SOURCE_DIR)/patched.sha: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
@@ -28,7 +28,7 @@ eco-synth: eco-sources
 	$(ECO_MAKE) synth
 
 # the stages of the change, each from the one before, all on the top's settings
-eco:
+functional-eco:
 	$(MAKE) LEVEL=wce_top finish
 	$(MAKE) eco-synth
 	$(MAKE) LEVEL=wce_top eco-layout
