@@ -11,7 +11,7 @@ The RTL and testbench stay as released. ``eco/rtl.patch`` adds the register ``tr
 Stage
 -----
 
-``make eco`` runs these steps, each redone only when its inputs' content changes.
+``make functional-eco`` runs these steps, each redone only when its inputs' content changes.
 
 #. The top's release database is built as before (``make LEVEL=wce_top finish``).
 #. The changed RTL is synthesized with the release's script into ``build/wce_top_eco/1_synth.v``: 34,935 cells, four registers and twelve cells more than the release's 34,923.
