@@ -380,7 +380,7 @@ The memories' BIST is not used. Every memory sits behind a wrapper that ties its
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views. The whole sign-off runs of commit ac03116 (release 1.0), of commit 1254f34 (run 14) and of commit d631e5f (release 1.1, run 15) rebuilt both layouts to the same checksums. Their manifests differ from that run's only in the two GDS files, which carry fill (in runs 14 and 15 ``wce_top.gds`` sha256 7c41c31fe6baa95b and ``wce_position.gds`` 13db28ee75067344), and in the first line of each constraint file, which names the commit. Every figure of these notes that names the run of commit 8168cc3 therefore holds for both releases.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views. The whole sign-off runs of commit ac03116 (release 1.0), of commit 1254f34 (run 14) and of commit d631e5f (release 1.1, run 15) rebuilt both layouts to the same checksums. Their manifests differ from that run's only in the two GDS files, which carry fill (in runs 14 and 15 ``wce_top.gds`` sha256 7c41c31fe6baa95b and ``wce_position.gds`` 13db28ee75067344), and in the first line of each constraint file, which names the commit. Every figure of these notes that names the run of commit 8168cc3 therefore holds for both releases. For release 1.2 the top's views are written from the ECO's layout. The manifest of the whole sign-off runs of commit 64e5f9d (runs 17 and 18) names that commit, marks the working tree as clean, and gives the ``wce_top`` layout sha256 c2da8cd8d67eb586 and the ``wce_position`` layout sha256 2add4f96b013eb3f, with ``wce_top.gds`` sha256 776dc035fb3cebfb and ``wce_position.gds`` 13db28ee75067344. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In these views the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.869, 1.283 and 2.005 ns at the fast, typical and slow corners.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +519,7 @@ Before the fill kept clear of the clock wires, the same extraction raised the la
 Known misses
 ------------
 
-In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, and so it does in those of commits ac03116, 1254f34 (run 14) and d631e5f (run 15), whose release runs pass as well. Every project check of those runs passes on the same layouts: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. Run 14 adds the flat timing and the clock report with the fill in the extraction, and the equivalence checker's proof that both routed netlists equal the RTL with ``scan_en`` at 0. The sign-off command's own equivalence check rests 333 of the top's 17,552 compare points on random runs, and that proof covers them. The points below are still open.
+In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, and so it does in those of commits ac03116, 1254f34 (run 14), d631e5f (run 15) and, for release 1.2 with the ECO's top, 64e5f9d (runs 17 and 18), whose release runs pass as well. Every project check of those runs passes on the same layouts: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. Run 14 adds the flat timing and the clock report with the fill in the extraction, and the equivalence checker's proof that both routed netlists equal the RTL with ``scan_en`` at 0. The sign-off command's own equivalence check rests 333 of the top's 17,552 compare points on random runs, and that proof covers them. The points below are still open.
 
 .. list-table::
    :header-rows: 1

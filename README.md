@@ -8,7 +8,7 @@ The picture is the top's final layout of release 1.2, drawn by `make picture-sma
 
 ## Targets and results
 
-The release 1.2 candidate is commit 64e5f9d. Every figure is from run 17, one `make signoff` from a clean checkout of that commit (the record "Release 1.2 from a clean checkout" in `runs/`), unless the row names another run. The partition's layout, and the top's up to the ECO, are those of run 11 (commit 8168cc3) to the byte, and runs 13 to 15 rebuilt them with the same sign-off figures; run 16 is the ECO's own record ("Functional ECO of the top for release 1.2"). Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
+Release 1.2 is commit 64e5f9d. Every figure is from run 17, one `make signoff` from a clean checkout of that commit (the record "Release 1.2 from a clean checkout" in `runs/`), unless the row names another run. Run 18 repeated that run from a clean checkout on a new machine with the same databases, GDS files and figures, and then passed the release runs at both levels (the record "Release 1.2 runs"). The partition's layout, and the top's up to the ECO, are those of run 11 (commit 8168cc3) to the byte, and runs 13 to 15 rebuilt them with the same sign-off figures; run 16 is the ECO's own record ("Functional ECO of the top for release 1.2"). Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The release 1.2 candidate is commit 64e5f9d. Every figure is from run 17, one `m
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (run 17, commit 64e5f9d); the release bars of `signoff run --release` are still open (see Release): the partition with `signoff/wce_position.toml` and the top of release 1.2 with `signoff/wce_top_eco.toml`. Every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the comparison of the ECO's netlist with the RTL of release 1.1 (`make equivalence-eco-release`), the moved-instance check and GDS difference of the ECO (`make eco-check`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup` and `make scan-shift` at both levels. `signoff/pending` holds no row. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of commit 64e5f9d (runs 17 and 18), the partition with `signoff/wce_position.toml` and the top of release 1.2 with `signoff/wce_top_eco.toml`, and `signoff run --release` passes at both levels on the layouts of run 18. Every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the comparison of the ECO's netlist with the RTL of release 1.1 (`make equivalence-eco-release`), the moved-instance check and GDS difference of the ECO (`make eco-check`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup` and `make scan-shift` at both levels. `signoff/pending` holds no row. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
 Closed in release 1.2 (runs 16 and 17): `trig[P]` is high for two clk_smp cycles and ID reads 0x5743_4502. The change is a patch in `eco/` and a scripted stage on the routed database of release 1.1: the router's own netlist update takes the change from the synthesized changed RTL, which carries the release's scan structure, and adds four registers and six gates. The new registers join the clock, reset and scan-enable branches of the register beside them, or new branch buffers where those branches are full, and go on chains 8 and 9 right after it. Only the nets whose pins changed are routed again, and the fill is drawn again around them. No cell of release 1.1 moved, changed size or was removed, apart from 48 fill cells under the new cells, and TopMetal1 and TopMetal2 are unchanged. The sign-off command's frozen check holds the top of release 1.2 to that of release 1.1, and the partition is that of release 1.1 to the byte. The clean run now writes the clock-arrival tables into `build/`, so that it leaves the working tree clean and its hand-off manifest names the commit alone.
 
@@ -59,7 +59,7 @@ Open and weak:
 
 ## Release
 
-Release 1.2 is not yet declared. Its candidate is commit 64e5f9d: from a clean checkout of it, one `make signoff` gave SIGNOFF PASS at both levels with every project check passing, left the working tree clean, and wrote a hand-off manifest that names that commit alone (run 17). What holds the release back is the release bars: `signoff run --release` at both levels was started after that run and had not ended when this README was written, so its result is not recorded here. Until it passes, release 1.1 stays the released state. The commits after 64e5f9d change only documents, records and the run table.
+Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table.
 
 Release 1.1 is commit d631e5f (run 15), and release 1.0 commit ac03116 (run 13). Release 1.1's layouts still rebuild from every later commit, since the ECO leaves the released RTL and scripts as they are: `make LEVEL=wce_position finish views` and `make LEVEL=wce_top finish` give its databases to the byte (wce_top 2f7f32ed5e3d2d47, wce_position 2add4f96b013eb3f), and `signoff run signoff/wce_top.toml` signs its top off. A checkout of commit d631e5f with `make signoff` repeats release 1.1 as it was released.
 
