@@ -256,6 +256,7 @@ check-bad-inputs:
 	tests/scripts/timing_agreement_bad_input.sh
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/fill_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/eco_bench_bad_input.sh
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/trig_pulse_bad_input.sh
 	tests/scripts/eco_moved_bad_input.sh
 
 # bad inputs of the ECO's own checks that need both tops built
@@ -272,7 +273,7 @@ ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_function
 	signoff run signoff/wce_position.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_position_function
-	$(MAKE) eco-sources
+	$(MAKE) trig-pulse
 	signoff run signoff/wce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_eco_function
 	$(MAKE) LEVEL=wce_position ci-flow check-floorplan
 	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/3_place.v
@@ -300,6 +301,7 @@ signoff:
 	  { head -1 build/signoff_record.csv; tail -n +2 build/signoff_record.csv | grep -v '^name,' | sort; } > runs/signoff.csv; \
 	done; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
+	$(MAKE) trig-pulse || failed="$$failed trig-pulse"; \
 	$(MAKE) reset-xcheck RESET_DESIGN=designs/wce_top_eco.json || failed="$$failed reset-xcheck"; \
 	$(MAKE) reset-powerup POWERUP_TOP=$(ECO_BUILD)/6_final.v || failed="$$failed reset-powerup"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \

@@ -20,6 +20,12 @@ $(ECO_SOURCE_DIR)/patched.sha: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SOURCE_DIR) -p1 < $(patch)$(newline))
 	cd $(ECO_SOURCE_DIR) && find rtl tb -type f | sort | xargs sha256sum > patched.sha.new && mv patched.sha.new patched.sha
 
+# unit testbench of the changed trig output register, at every spacing of two
+# decisions, which the top-level testbench cannot reach
+.PHONY: trig-pulse
+trig-pulse: eco-sources
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/trig_pulse/run.sh $(ECO_SOURCE_DIR)/rtl/wce_west_ports.sv build/trig_pulse
+
 # the changed RTL, synthesized as the release's was; every make call on the
 # ECO's build folder names the changed sources, or its synthesis stage would
 # take the released ones

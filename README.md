@@ -50,7 +50,7 @@ Open and weak:
 - Fill is drawn in the GDS only. The sign-off command's timing and the delivered SPEF are extracted from the databases, which hold no fill. Only the project's `make flat-timing-fill` counts it, as grounded metal, which bounds the effect of the floating fill from above.
 - The partition's own sign-off does not judge density: the partition has no TopMetal2, which the top draws over it, so it is judged on the top's GDS with the partitions' fill merged in (`[decks] density = false` at the partition, with that reason).
 - Mutant survivors, the same four at the top of release 1.2 as in release 1.1: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top; at the top, lost resets on the partition's `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written. The sign-off command's draw put no mutant in the logic that release 1.2 changed. Hand-made mutants of it were run in the simulator outside the sign-off command and were all caught, a lost reset on the new register only by the reset sweep that the bench gained for it.
-- The testbench never sees two triggers of one position close enough for their pulses to merge. The interface specification argues from the capture states that two accepted triggers of one position lie at least 416 clk_smp cycles apart; the closest pair in the bench's runs lies 793 cycles apart.
+- The top-level testbench never sees two triggers of one position close enough for their pulses to merge. The interface specification argues from the capture states that two accepted triggers of one position lie at least 416 clk_smp cycles apart; the closest pair in the bench's runs lies 793 cycles apart. The outcomes that it states for closer triggers are simulated only on the output register alone, by the unit testbench `make trig-pulse` (run 19, decisions 1 to 5 cycles apart and at random).
 - The equivalence checker proves the first difference of the ECO's netlist from the RTL of release 1.1 at `trig`, and with `trig` taken off, at `hrdata`; with both taken off it proves the rest equal. Its diagnosis after the first difference pairs registers by behaviour and names other points too, and is not a proof.
 - Six of the eight branch buffers that give the new registers their reset and scan enable hang on the roots of those trees, since no lower net of the registers' branches had room under the fanout limit. Their wires run from the trees' roots in the east region to the west strip; sign-off timing passes with them.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it. Five branch points in the fit that its arithmetic or the single lane cannot reach stay uncovered, with no exclusion.
@@ -59,7 +59,7 @@ Open and weak:
 
 ## Release
 
-Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table.
+Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table, and add the unit testbench of the `trig` output register (run 19), which leaves the design, the sign-off configurations and the layouts unchanged.
 
 Release 1.1 is commit d631e5f (run 15), and release 1.0 commit ac03116 (run 13). Release 1.1's layouts still rebuild from every later commit, since the ECO leaves the released RTL and scripts as they are: `make LEVEL=wce_position finish views` and `make LEVEL=wce_top finish` give its databases to the byte (wce_top 2f7f32ed5e3d2d47, wce_position 2add4f96b013eb3f), and `signoff run signoff/wce_top.toml` signs its top off. A checkout of commit d631e5f with `make signoff` repeats release 1.1 as it was released.
 
@@ -71,7 +71,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's function checks (bench, coverage, mutants) at both levels and on the ECO's patched sources, takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
+It runs the sign-off command's function checks (bench, coverage, mutants) at both levels and on the ECO's patched sources, the unit testbench of the changed `trig` output register (`make trig-pulse`), takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
 
 `make signoff` rebuilds both levels of release 1.1 from a clean checkout to GDS and views, then the ECO of release 1.2, runs the whole sign-off of the partition and of the ECO's top with `--record`, the project's own checks on those layouts, the clock-arrival tables (into `build/clock_arrival`; `make clock-arrival-tables CLOCK_TABLES=doc/clock_arrival` copies them to the tracked tables) and the hand-off views, and fails if any step failed.
 
@@ -86,7 +86,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `rtl/` | SystemVerilog, one module per file, with wrappers for memories, clock gates, clock muxes and synchronizers |
 | `model/` | bit-exact Python reference model |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | vectors generated by `tests/cases/generate.py`, the fit's unit bench, bad inputs of the project's checks |
+| `tests/` | vectors generated by `tests/cases/generate.py`, the unit benches of the fit and of the `trig` output register of release 1.2, bad inputs of the project's checks |
 | `constraints/` | SDC by level and mode |
 | `eco/` | the RTL and testbench patches of release 1.2 |
 | `flow/`, `tools/` | layout stages, the ECO stages and level scripts; tool-specific files |
