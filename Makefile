@@ -245,6 +245,21 @@ SCAN_BLOCKS_wce_top := build/wce_position/6_final.v
 scan-shift:
 	$(if $(SCAN_REPORT),SCAN_REPORT=$(SCAN_REPORT)) SIMULATION_RUN="$(SIMULATION_RUN)" scripts/scan_shift $(LEVEL) $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
 
+# the kit's antenna deck with diodes counted per layer, on the top's GDS with
+# the partitions merged in, since the sign-off command reads a partition's
+# abstract, which has no antenna values, and the kit's own deck excuses the
+# nets that cross a partition's edge
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= $(ECO_BUILD)/6_final.gds
+ANTENNA_DIR ?= build/antenna_strict
+.PHONY: antenna-strict
+antenna-strict:
+	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	python3 scripts/antenna_strict.py deck $(KIT_ANTENNA_DECK) $(ANTENNA_DIR)/antenna_strict.drc
+	timeout 5400 klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=wce_top \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/antenna.log; echo "antenna_strict: FAIL (the deck stopped)"; exit 1; }
+	python3 scripts/antenna_strict.py report $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna.log
+
 check-bad-inputs:
 	tests/scripts/floorplan_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/divider_bad_input.sh
@@ -263,6 +278,7 @@ check-bad-inputs:
 .PHONY: check-eco-bad-inputs
 check-eco-bad-inputs:
 	tests/scripts/eco_release_equivalence_bad_input.sh
+	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/antenna_strict_bad_input.sh
 
 # continuous integration: function at both levels and on the ECO's changed
 # sources, the partition through global placement with its checks and
@@ -314,6 +330,7 @@ signoff:
 	$(MAKE) equivalence-final EQUIVALENCE_TOP=eco || failed="$$failed equivalence-final"; \
 	$(MAKE) equivalence-eco-release || failed="$$failed equivalence-eco-release"; \
 	$(MAKE) LEVEL=wce_top eco-check || failed="$$failed eco-check"; \
+	$(MAKE) antenna-strict || failed="$$failed antenna-strict"; \
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
 	$(MAKE) handoff HANDOFF_FROM_wce_top=$(ECO_BUILD) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -32,13 +32,14 @@ Release 1.2 is commit 64e5f9d. Every figure is from run 17, one `make signoff` f
 | cells | 16,000 a partition, 16,000 top, corrected in run 1 | 19,274 and 34,935 synthesized (within the limits files' bar of 48,000) | plan corrected |
 | ECO on the routed top | nothing that the change does not touch moves | 26 cells added (4 registers, 6 gates, 8 branch buffers, 8 antenna cells), 48 fill cells removed under them; moved, resized and removed cells of release 1.1: 0; TopMetal1 and TopMetal2 unchanged | met |
 | DRC and LVS | no marker, no waiver | none at either level with the kit's main rules | met |
+| antennas of the nets across the partitions' edges | no marker | none with the kit's antenna deck, diodes counted per layer, on the top's GDS with the partitions merged (`make antenna-strict`, run 20) | met |
 | equivalence of the routed netlists to the RTL | proved | both proved by the equivalence checker, `scan_en` at 0, the top's against the changed RTL; against the RTL of release 1.1 the top's netlist differs at `trig` and `hrdata` alone | met |
 | the kit's density rules on the top's GDS, partitions included | 35% on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2, every window | met, judged by the sign-off command's drc at the top | met |
 | the kit's full DRC deck, extra and density rules, on the top's GDS | no marker | 1,024 markers, all `metal1_pin_Offgrid` inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout; none on the design's shapes or fill (release 1.1 GDS, run 14; release 1.2 GDS, see the record of run 17) | met on the design; kit memory listed |
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of commit 64e5f9d (runs 17 and 18), the partition with `signoff/wce_position.toml` and the top of release 1.2 with `signoff/wce_top_eco.toml`, and `signoff run --release` passes at both levels on the layouts of run 18. Every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the comparison of the ECO's netlist with the RTL of release 1.1 (`make equivalence-eco-release`), the moved-instance check and GDS difference of the ECO (`make eco-check`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup` and `make scan-shift` at both levels. `signoff/pending` holds no row. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of commit 64e5f9d (runs 17 and 18), the partition with `signoff/wce_position.toml` and the top of release 1.2 with `signoff/wce_top_eco.toml`, and `signoff run --release` passes at both levels on the layouts of run 18. Every project check passes on those layouts: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), both again with the fill in the extraction (`make flat-timing-fill`), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the comparison of the ECO's netlist with the RTL of release 1.1 (`make equivalence-eco-release`), the moved-instance check and GDS difference of the ECO (`make eco-check`), the kit's antenna deck with diodes counted per layer on the top's GDS (`make antenna-strict`, run 20 on the GDS of run 18), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup` and `make scan-shift` at both levels. `signoff/pending` holds no row. Each project check was seen to fail on the bad inputs in `tests/scripts/`.
 
 Closed in release 1.2 (runs 16 and 17): `trig[P]` is high for two clk_smp cycles and ID reads 0x5743_4502. The change is a patch in `eco/` and a scripted stage on the routed database of release 1.1: the router's own netlist update takes the change from the synthesized changed RTL, which carries the release's scan structure, and adds four registers and six gates. The new registers join the clock, reset and scan-enable branches of the register beside them, or new branch buffers where those branches are full, and go on chains 8 and 9 right after it. Only the nets whose pins changed are routed again, and the fill is drawn again around them. No cell of release 1.1 moved, changed size or was removed, apart from 48 fill cells under the new cells, and TopMetal1 and TopMetal2 are unchanged. The sign-off command's frozen check holds the top of release 1.2 to that of release 1.1, and the partition is that of release 1.1 to the byte. The clean run now writes the clock-arrival tables into `build/`, so that it leaves the working tree clean and its hand-off manifest names the commit alone.
 
@@ -59,7 +60,7 @@ Open and weak:
 
 ## Release
 
-Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table, and add the unit testbench of the `trig` output register (run 19), which leaves the design, the sign-off configurations and the layouts unchanged.
+Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table, and add the unit testbench of the `trig` output register (run 19) and the antenna check across the partitions' edges (run 20), which leave the design, the sign-off configurations and the layouts unchanged.
 
 Release 1.1 is commit d631e5f (run 15), and release 1.0 commit ac03116 (run 13). Release 1.1's layouts still rebuild from every later commit, since the ECO leaves the released RTL and scripts as they are: `make LEVEL=wce_position finish views` and `make LEVEL=wce_top finish` give its databases to the byte (wce_top 2f7f32ed5e3d2d47, wce_position 2add4f96b013eb3f), and `signoff run signoff/wce_top.toml` signs its top off. A checkout of commit d631e5f with `make signoff` repeats release 1.1 as it was released.
 
@@ -73,7 +74,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the sign-off command's function checks (bench, coverage, mutants) at both levels and on the ECO's patched sources, the unit testbench of the changed `trig` output register (`make trig-pulse`), takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
 
-`make signoff` rebuilds both levels of release 1.1 from a clean checkout to GDS and views, then the ECO of release 1.2, runs the whole sign-off of the partition and of the ECO's top with `--record`, the project's own checks on those layouts, the clock-arrival tables (into `build/clock_arrival`; `make clock-arrival-tables CLOCK_TABLES=doc/clock_arrival` copies them to the tracked tables) and the hand-off views, and fails if any step failed.
+`make signoff` rebuilds both levels of release 1.1 from a clean checkout to GDS and views, then the ECO of release 1.2, runs the whole sign-off of the partition and of the ECO's top with `--record`, the project's own checks on those layouts (`make antenna-strict` included), the clock-arrival tables (into `build/clock_arrival`; `make clock-arrival-tables CLOCK_TABLES=doc/clock_arrival` copies them to the tracked tables) and the hand-off views, and fails if any step failed.
 
 The base and the ECO are built in two steps. `make LEVEL=wce_position finish views` and `make LEVEL=wce_top finish` build release 1.1 into `build/wce_position` and `build/wce_top`. `make functional-eco` then applies `eco/rtl.patch` and `eco/bench.patch` to a copy of `rtl/` and `tb/` in `build/eco_sources`, synthesizes the changed RTL, writes the target netlist with the release's scan structure, has the routed database of `build/wce_top` take it on (`flow/functional_eco.tcl`), and finishes it into `build/wce_top_eco` (DEF, netlist, SPEF, GDS with its fill). `make eco-check` lists the moved instances and the GDS difference, and `make equivalence-eco` and `make equivalence-eco-release` compare the ECO's netlist with the changed RTL and with the RTL of release 1.1. `make handoff HANDOFF_FROM_wce_top=build/wce_top_eco`, as `make signoff` runs it, writes the hand-off views of the partition and of the top of release 1.2 into `build/handoff/` (GDS, LEF, Liberty and SPEF at three corners, netlists with and without supply pins, standalone SDC per mode, and a checksummed `MANIFEST`). Each stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views`, with `LEVEL=wce_position` or `LEVEL=wce_top`) is redone only when the content of its inputs changes; `finish` also merges the GDS and draws its metal and Activ fill. The release runs are `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release`, each with its own `--out`, after `make signoff`. `make flat-timing-fill` repeats the flat timing and the clock report with each level's fill from its GDS in the extraction, and `make equivalence-final` proves both routed netlists equal to the RTL (`EQUIVALENCE_TOP=eco` for the ECO's top against the changed RTL); `make signoff` runs both on the layouts of release 1.2. `make timing-agreement`, `make picture-small`, `make pin-picture`, `make congestion-picture` and `make divider-waves` make the comparison table and the pictures in `runs/` and `doc/images/`.
 
