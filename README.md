@@ -60,7 +60,7 @@ Open and weak:
 
 ## Release
 
-Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table, and add the unit testbench of the `trig` output register (run 19) and the antenna check across the partitions' edges (run 20), which leave the design, the sign-off configurations and the layouts unchanged.
+Release 1.2 is commit 64e5f9d (runs 17 and 18). From a clean checkout of it, one `make signoff` gives SIGNOFF PASS at both levels with every project check passing, leaves the working tree clean, and writes a hand-off manifest that names that commit alone. `signoff run signoff/wce_position.toml --release` and `signoff run signoff/wce_top_eco.toml --release` then pass with 30 and 32 checks. The commits after 64e5f9d change only documents, records, pictures and the run table, and add the unit testbench of the `trig` output register (run 19) and the antenna check across the partitions' edges (run 20), which leave the design, the sign-off configurations and the layouts unchanged. A clean `make signoff` of commit d4ca1de, which runs both, rebuilt the layouts of release 1.2 to the byte and passed every step (run 21).
 
 Release 1.1 is commit d631e5f (run 15), and release 1.0 commit ac03116 (run 13). Release 1.1's layouts still rebuild from every later commit, since the ECO leaves the released RTL and scripts as they are: `make LEVEL=wce_position finish views` and `make LEVEL=wce_top finish` give its databases to the byte (wce_top 2f7f32ed5e3d2d47, wce_position 2add4f96b013eb3f), and `signoff run signoff/wce_top.toml` signs its top off. A checkout of commit d631e5f with `make signoff` repeats release 1.1 as it was released.
 
