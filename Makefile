@@ -36,7 +36,7 @@ MACRO_GDS := $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 
 # design
 TOP := $(LEVEL)
-DESIGN := designs/$(LEVEL).json
+DESIGN := designs/$(LEVEL)_160.json
 SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 # set, not defaulted, since the sign-off target's levels inherit the exported
 # value of the level that called them
@@ -102,7 +102,6 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 FLOW_COMMON := flow/load.tcl
-# the functional ECO of the top finishes its own database the same way
 FINISH_INPUT ?= $(BUILD)/5_eco.odb
 SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.tcl)
 
@@ -207,8 +206,8 @@ equivalence:
 equivalence-final:
 	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/6_final.v \
 	  EQUIVALENCE_DIR=build/wce_position/equivalence_final EQUIVALENCE_LOG=build/wce_position/logs/equivalence_final.log
-	$(if $(filter eco,$(EQUIVALENCE_TOP)),$(MAKE) equivalence-eco,$(MAKE) LEVEL=wce_top equivalence EQUIVALENCE_NETLIST=build/wce_top/6_final.v \
-	  EQUIVALENCE_DIR=build/wce_top/equivalence_final EQUIVALENCE_LOG=build/wce_top/logs/equivalence_final.log)
+	$(MAKE) LEVEL=wce_top equivalence EQUIVALENCE_NETLIST=build/wce_top/6_final.v \
+	  EQUIVALENCE_DIR=build/wce_top/equivalence_final EQUIVALENCE_LOG=build/wce_top/logs/equivalence_final.log
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -230,7 +229,7 @@ check-floorplan: $(FLOORPLAN_DB)
 divider-sim:
 	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/divider_sim
 
-RESET_DESIGN ?= designs/wce_top.json
+RESET_DESIGN ?= designs/wce_top_160.json
 reset-xcheck:
 	SIMULATION_RUN="$(SIMULATION_RUN)" scripts/reset_xcheck $(RESET_DESIGN)
 
@@ -250,7 +249,7 @@ scan-shift:
 # abstract, which has no antenna values, and the kit's own deck excuses the
 # nets that cross a partition's edge
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_GDS ?= $(ECO_BUILD)/6_final.gds
+ANTENNA_GDS ?= build/wce_top/6_final.gds
 ANTENNA_DIR ?= build/antenna_strict
 .PHONY: antenna-strict
 antenna-strict:
@@ -270,47 +269,47 @@ check-bad-inputs:
 	tests/scripts/top_floorplan_bad_input.sh
 	tests/scripts/timing_agreement_bad_input.sh
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/fill_bad_inputs.sh
-	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/eco_bench_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/trig_pulse_bad_input.sh
-	tests/scripts/eco_moved_bad_input.sh
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/bench_id_bad_input.sh
 
-# bad inputs of the ECO's own checks that need both tops built
-.PHONY: check-eco-bad-inputs
-check-eco-bad-inputs:
-	tests/scripts/eco_release_equivalence_bad_input.sh
+# bad input of the antenna check, which needs the top's GDS
+.PHONY: check-antenna-bad-input
+check-antenna-bad-input:
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/antenna_strict_bad_input.sh
 
-# continuous integration: function at both levels and on the ECO's changed
-# sources, the partition through global placement with its checks and
-# equivalence, and the early constraint runs of both levels
+# continuous integration: function at both levels and the unit testbench of
+# the trig output register, the partition through global placement with its
+# checks and equivalence, and the early constraint runs of both levels
 CI_OUT := build/ci
 .PHONY: ci
 ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_function
-	signoff run signoff/wce_position.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_position_function
+	signoff run signoff/wce_top_160.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_function
+	signoff run signoff/wce_position_160.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_position_function
 	$(MAKE) trig-pulse
-	signoff run signoff/wce_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_eco_function
 	$(MAKE) LEVEL=wce_position ci-flow check-floorplan
 	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/3_place.v
-	signoff run signoff/wce_position.toml --early build/wce_position/3_place.def -j $(THREADS) --out $(CI_OUT)/wce_position_early
+	signoff run signoff/wce_position_160.toml --early build/wce_position/3_place.def -j $(THREADS) --out $(CI_OUT)/wce_position_early
 	$(MAKE) LEVEL=wce_top synth
-	signoff run signoff/wce_top.toml --early build/wce_top/1_synth.v -D position_libs=$(CI_OUT)/no_views -j $(THREADS) --out $(CI_OUT)/wce_top_early
+	signoff run signoff/wce_top_160.toml --early build/wce_top/1_synth.v -D position_libs=$(CI_OUT)/no_views -j $(THREADS) --out $(CI_OUT)/wce_top_early
 
-# every level from a clean checkout to GDS, the top's functional ECO
-# included, then the sign-off command and the project's own checks on the
-# partition and the ECO's top; every step runs, and the target fails if any
-# failed. Each sign-off run records its figures, and a recording run writes
-# only its own rows, so the other configurations' rows are kept aside and
-# merged back.
+# unit testbench of the trig output register, at every spacing of two
+# decisions, which the top-level testbench cannot reach
+.PHONY: trig-pulse
+trig-pulse:
+	SIMULATION_RUN="$(SIMULATION_RUN)" tests/trig_pulse/run.sh rtl/wce_west_ports.sv build/trig_pulse
+
+# every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks on both levels; every step runs, and the target fails
+# if any failed. Each sign-off run records its figures, and a recording run
+# writes only its own rows, so the other configurations' rows are kept aside
+# and merged back.
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=wce_position finish views picture
-	$(MAKE) LEVEL=wce_top finish
-	$(MAKE) functional-eco
-	$(ECO_MAKE) picture PICTURE_DEF=$(ECO_BUILD)/6_final.def
+	$(MAKE) LEVEL=wce_top finish picture
 	failed=""; \
-	for name in wce_position wce_top_eco; do \
+	for name in wce_position_160 wce_top_160; do \
 	  cp runs/signoff.csv build/signoff_record_before.csv; \
 	  signoff run signoff/$$name.toml -j $(THREADS) --record || failed="$$failed $$name"; \
 	  { grep -v "^$$name," build/signoff_record_before.csv; grep "^$$name," runs/signoff.csv; } > build/signoff_record.csv; \
@@ -318,21 +317,19 @@ signoff:
 	done; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
 	$(MAKE) trig-pulse || failed="$$failed trig-pulse"; \
-	$(MAKE) reset-xcheck RESET_DESIGN=designs/wce_top_eco.json || failed="$$failed reset-xcheck"; \
-	$(MAKE) reset-powerup POWERUP_TOP=$(ECO_BUILD)/6_final.v || failed="$$failed reset-powerup"; \
+	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) reset-powerup || failed="$$failed reset-powerup"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \
-	$(MAKE) LEVEL=wce_top check-floorplan FLOORPLAN_DB=$(ECO_BUILD)/6_final.odb FLOORPLAN_ROUTED_DEF=$(ECO_BUILD)/6_final.def || failed="$$failed check-floorplan-top"; \
+	$(MAKE) LEVEL=wce_top check-floorplan FLOORPLAN_DB=build/wce_top/6_final.odb || failed="$$failed check-floorplan-top"; \
 	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \
-	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt || failed="$$failed scan-shift-top"; \
-	$(MAKE) flat-timing FLAT_TOP_DB=$(ECO_BUILD)/6_final.odb || failed="$$failed flat-timing"; \
-	$(MAKE) clock-report FLAT_TOP_DB=$(ECO_BUILD)/6_final.odb || failed="$$failed clock-report"; \
-	$(MAKE) flat-timing-fill FILL_TOP=$(ECO_BUILD) || failed="$$failed flat-timing-fill"; \
-	$(MAKE) equivalence-final EQUIVALENCE_TOP=eco || failed="$$failed equivalence-final"; \
-	$(MAKE) equivalence-eco-release || failed="$$failed equivalence-eco-release"; \
-	$(MAKE) LEVEL=wce_top eco-check || failed="$$failed eco-check"; \
+	$(MAKE) LEVEL=wce_top scan-shift SCAN_NETLIST=build/wce_top/6_final.v || failed="$$failed scan-shift-top"; \
+	$(MAKE) flat-timing FLAT_TOP_DB=build/wce_top/6_final.odb || failed="$$failed flat-timing"; \
+	$(MAKE) clock-report FLAT_TOP_DB=build/wce_top/6_final.odb || failed="$$failed clock-report"; \
+	$(MAKE) flat-timing-fill || failed="$$failed flat-timing-fill"; \
+	$(MAKE) equivalence-final || failed="$$failed equivalence-final"; \
 	$(MAKE) antenna-strict || failed="$$failed antenna-strict"; \
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
-	$(MAKE) handoff HANDOFF_FROM_wce_top=$(ECO_BUILD) || failed="$$failed handoff"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # flat timing and the clock report
@@ -390,4 +387,3 @@ flat-timing-fill:
 # hand-off views and deliverables
 include flow/handoff.mk
 include flow/agreement.mk
-include flow/eco.mk

@@ -11,8 +11,8 @@ AGREEMENT_THREADS ?= 6
 AGREEMENT_TABLE ?= runs/timing_agreement.rst
 AGREEMENT_NOTES ?= $(wildcard runs/timing_agreement_notes.txt)
 AGREEMENT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),$(space)with uncommitted changes)
-SIGNOFF_OUT_wce_position ?= build/signoff/wce_position
-SIGNOFF_OUT_wce_top ?= build/signoff/wce_top
+SIGNOFF_OUT_wce_position ?= build/signoff/wce_position_160
+SIGNOFF_OUT_wce_top ?= build/signoff/wce_top_160
 
 .PHONY: timing-agreement timing-agreement-level
 timing-agreement timing-agreement-level: THREADS := $(AGREEMENT_THREADS)

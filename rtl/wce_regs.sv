@@ -41,7 +41,7 @@ module wce_regs (
   localparam logic [3:0] INDEX_FINAL0 = 4'd7;
   localparam logic [3:0] INDEX_FINAL1 = 4'd8;
   localparam logic [3:0] INDEX_RING_ADDR = 4'd9;
-  localparam logic [31:0] ID = 32'h5743_4501;
+  localparam logic [31:0] ID = 32'h5743_4503;
 
   logic [3:0]      busy;
   logic [3:0][3:0] count_gray;

@@ -9,15 +9,21 @@ module wce_west_ports (
   output logic [3:0]       trig
 );
 
+  logic [3:0] trig_delayed;
+
+  // trig stays high for two cycles, since the front end takes it on a
+  // clock of half the sample rate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_data <= '0;
       smp_valid <= '0;
+      trig_delayed <= '0;
       trig <= '0;
     end else begin
       smp_data <= smp_data_in;
       smp_valid <= smp_valid_in;
-      trig <= trig_in;
+      trig_delayed <= trig_in;
+      trig <= trig_in | trig_delayed;
     end
   end
 

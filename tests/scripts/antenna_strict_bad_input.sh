@@ -1,11 +1,11 @@
 #!/bin/bash
 # usage: tests/scripts/antenna_strict_bad_input.sh, from the repository root
 # The stricter antenna deck must find the gates that the top's antenna cells
-# protect: a copy of the ECO's top GDS without those cells must fail.
+# protect: a copy of the top GDS without those cells must fail.
 set -u -o pipefail
 
 folder=${ANTENNA_BAD_FOLDER:-build/scripts/antenna_strict_bad}
-gds=${ANTENNA_BAD_GDS:-build/wce_top_eco/6_final.gds}
+gds=${ANTENNA_BAD_GDS:-build/wce_top/6_final.gds}
 
 fail() {
   echo "antenna strict bad input: FAIL ($1)"

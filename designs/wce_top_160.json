@@ -1,5 +1,5 @@
 {
-  "top": "wce_position",
+  "top": "wce_top",
   "files": [
     "rtl/wce_sync.sv",
     "rtl/wce_reset_retime.sv",
@@ -17,19 +17,46 @@
     "rtl/wce_selector.sv",
     "rtl/wce_ring_bridge.sv",
     "rtl/wce_status.sv",
-    "rtl/wce_position.sv"
+    "rtl/wce_position.sv",
+    "rtl/wce_reset_sync.sv",
+    "rtl/wce_clock_mux.sv",
+    "rtl/wce_bank_ram.sv",
+    "rtl/wce_result_ram.sv",
+    "rtl/wce_west_ports.sv",
+    "rtl/wce_clocks.sv",
+    "rtl/wce_reset_control.sv",
+    "rtl/wce_seg_writer.sv",
+    "rtl/wce_bank_arbiter.sv",
+    "rtl/wce_fit_read.sv",
+    "rtl/wce_fit_accumulate.sv",
+    "rtl/wce_fit_divide.sv",
+    "rtl/wce_fit_solve.sv",
+    "rtl/wce_fit_roots.sv",
+    "rtl/wce_fit.sv",
+    "rtl/wce_formatter.sv",
+    "rtl/wce_result_fifo.sv",
+    "rtl/wce_result_stream.sv",
+    "rtl/wce_ring_host.sv",
+    "rtl/wce_regs.sv",
+    "rtl/wce_ahb_slave.sv",
+    "rtl/wce_top.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk_smp",
-      "period_ns": 7.143,
-      "target_ns": 7.143
+      "period_ns": 6.249,
+      "target_ns": 6.25
     },
     {
-      "port": "clk_half",
-      "period_ns": 14.286,
-      "target_ns": 14.286
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
     }
   ],
   "reset": {
@@ -39,7 +66,7 @@
   },
   "more_resets": [
     {
-      "port": "rst_half_n",
+      "port": "hresetn",
       "active": "low",
       "sync": false
     }
@@ -47,28 +74,6 @@
   "bench": {
     "top": "wce_tb",
     "files": [
-      "rtl/wce_reset_sync.sv",
-      "rtl/wce_clock_mux.sv",
-      "rtl/wce_bank_ram.sv",
-      "rtl/wce_result_ram.sv",
-      "rtl/wce_west_ports.sv",
-      "rtl/wce_clocks.sv",
-      "rtl/wce_reset_control.sv",
-      "rtl/wce_seg_writer.sv",
-      "rtl/wce_bank_arbiter.sv",
-      "rtl/wce_fit_read.sv",
-      "rtl/wce_fit_accumulate.sv",
-      "rtl/wce_fit_divide.sv",
-      "rtl/wce_fit_solve.sv",
-      "rtl/wce_fit_roots.sv",
-      "rtl/wce_fit.sv",
-      "rtl/wce_formatter.sv",
-      "rtl/wce_result_fifo.sv",
-      "rtl/wce_result_stream.sv",
-      "rtl/wce_ring_host.sv",
-      "rtl/wce_regs.sv",
-      "rtl/wce_ahb_slave.sv",
-      "rtl/wce_top.sv",
       "tb/wce_tb.sv"
     ],
     "inc": [],
@@ -76,7 +81,6 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_position0",
     "plusargs": [
       "+test=workload",
       "+test=basic +seed=1",
@@ -92,20 +96,23 @@
       "+test=saturation +seed=11"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "model/position.py",
+  "spec": "doc/specification.rst",
+  "model": "model/record.py",
   "macros": [
-    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "wce_position"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/wce_position_func.sdc"
+      "constraints/wce_top_func.sdc"
     ]
   },
   "goal": {
-    "figure": "cells",
+    "figure": "bench_fit_cycles_per_segment",
     "claimed": null
   },
   "lineage": {

@@ -1,5 +1,5 @@
-include = "signoff/wce_position.limits.toml"
-design = "designs/wce_position.json"
+include = "signoff/wce_position_160.limits.toml"
+design = "designs/wce_position_160.json"
 
 # the second clock of each pair is divided from, or passed beside, the first at the top's root
 related_clocks = [["clk_smp", "clk_half"], ["test_clk", "test_clk_half"]]
@@ -76,12 +76,12 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 2.85]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 2.85]
+output_ns = [0.0, 2.5]
 
 # host side, from hclk registers in the top
 [[crossing]]

@@ -1,5 +1,5 @@
-include = "signoff/wce_top.limits.toml"
-design = "designs/wce_top.json"
+include = "signoff/wce_top_160.limits.toml"
+design = "designs/wce_top_160.json"
 
 # a die of 8.6 mm2 with four hardened blocks: every tool gets three times its time-out
 patience = 3
@@ -35,6 +35,7 @@ name = "wce_position"
 lef = "build/wce_position/views/wce_position.lef"
 gds = "build/wce_position/6_final.gds"
 lib = { slow_1p08V_125C = "$position_libs/wce_position_slow_1p08V_125C.lib", typ_1p20V_25C = "$position_libs/wce_position_typ_1p20V_25C.lib", fast_1p32V_m40C = "$position_libs/wce_position_fast_1p32V_m40C.lib" }
+report = "build/signoff/wce_position_160/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, "u_position*/scan_in*" = 0 }
@@ -57,12 +58,12 @@ input_ns = [0.0, 9.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 2.85]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 2.85]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["*"]

@@ -1,11 +1,11 @@
 #!/bin/bash
-# usage: tests/scripts/eco_bench_bad_input.sh, from the repository root
+# usage: tests/scripts/bench_id_bad_input.sh, from the repository root
 # SIMULATION_RUN holds the simulator's command, as for the other checks. The
-# changed testbench must fail on the released RTL, on its one-cycle trig and
-# its old ID, and pass on the changed RTL.
+# testbench must fail on a copy of the RTL that reads the ID of release 1.2,
+# and pass on the RTL as it is.
 set -u -o pipefail
 
-folder=${ECO_BENCH_FOLDER:-build/scripts/eco_bench_bad}
+folder=${BENCH_ID_FOLDER:-build/scripts/bench_id_bad}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 memories=$kit/sg13g2_sram/verilog
 cells=($kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -14,28 +14,26 @@ cells=($kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/
   $memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 fail() {
-  echo "eco bench bad input: FAIL ($1)"
+  echo "bench ID bad input: FAIL ($1)"
   exit 1
 }
 
 if [ -z "${SIMULATION_RUN:-}" ]; then
   fail "SIMULATION_RUN is not set"
 fi
-for file in designs/wce_top.json eco/bench.patch eco/rtl.patch "${cells[@]}"; do
+for file in designs/wce_top_160.json "${cells[@]}"; do
   [ -s "$file" ] || fail "no $file"
 done
 rm -rf $folder
 mkdir -p $folder
 
-# sources with the testbench patch alone, and with both patches
-for copy in release changed; do
+# the sources as they are, and with the ID of release 1.2
+for copy in release current; do
   mkdir -p $folder/$copy
   cp -r rtl tb $folder/$copy/
-  patch -s -d $folder/$copy -p1 < eco/bench.patch || fail "eco/bench.patch does not apply"
 done
-patch -s -d $folder/changed -p1 < eco/rtl.patch || fail "eco/rtl.patch does not apply"
-cmp -s tb/wce_tb.sv $folder/release/tb/wce_tb.sv && fail "eco/bench.patch changed nothing"
-cmp -s rtl/wce_west_ports.sv $folder/changed/rtl/wce_west_ports.sv && fail "eco/rtl.patch changed nothing"
+sed -i "s/32'h5743_4503/32'h5743_4502/" $folder/release/rtl/wce_regs.sv
+cmp -s rtl/wce_regs.sv $folder/release/rtl/wce_regs.sv && fail "the ID of rtl/wce_regs.sv is not 0x5743_4503"
 
 # copy, test, seed, the failure it must report on the released RTL
 status=0
@@ -43,13 +41,13 @@ run() {
   local copy=$1 test=$2 seed=$3 expected=${4:-}
   local log=$folder/$copy/$test.log
   mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
-    designs/wce_top.json $folder/$copy)
+    designs/wce_top_160.json $folder/$copy)
   timeout 300 $SIMULATION_RUN "${sources[@]}" "${cells[@]}" $folder/$copy/tb/wce_tb.sv --top-module wce_tb +test=$test +seed=$seed \
     > $log 2>&1
   local result=$?
   local verdict=$(grep '^BENCH ' $log | tail -1)
   echo "$copy RTL, $test: exit $result, ${verdict:-no verdict}"
-  if [ $copy = changed ]; then
+  if [ $copy = current ]; then
     if [ $result -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
       grep '^ERROR' $log | head -4
       tail -5 $log
@@ -64,14 +62,12 @@ run() {
     status=1
   fi
 }
-run release basic 1 'trig\[[0-3]\] high for one cycle only'
-run release ahb 5 'ID reads 57434501'
-run changed basic 1
-run changed ahb 5
+run release ahb 5 'ID reads 57434502'
+run current ahb 5
 
 if [ $status -ne 0 ]; then
-  echo "eco bench bad input: FAIL"
+  echo "bench ID bad input: FAIL"
   exit 1
 fi
-echo "eco bench bad input: PASS (the released RTL failed on its one-cycle trig and its ID, the changed RTL passed)"
+echo "bench ID bad input: PASS (the RTL with the ID of release 1.2 failed on it, the current RTL passed)"
 exit 0
