@@ -1,19 +1,19 @@
 # clocks
-create_clock -name clk_smp -period 7.1429 [get_ports clk_smp]
+create_clock -name clk_smp -period 6.25 [get_ports clk_smp]
 # the top's clock gate passes one clk_smp pulse in two, so clk_half is high
 # for half a clk_smp period
-create_clock -name clk_half -period 14.2858 -waveform {0 3.5715} [get_ports clk_half]
+create_clock -name clk_half -period 12.5 -waveform {0 3.125} [get_ports clk_half]
 create_clock -name test_clk -period 40.0 -add [get_ports clk_smp]
 create_clock -name test_clk_half -period 40.0 -add [get_ports clk_half]
 
-set_clock_uncertainty -setup 0.215 [get_clocks clk_smp]
-set_clock_uncertainty -setup 0.429 [get_clocks clk_half]
+set_clock_uncertainty -setup 0.1875 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.375 [get_clocks clk_half]
 set_clock_uncertainty -setup 1.2 [get_clocks {test_clk test_clk_half}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # margins between the two clock pins, as in each mode
-set_clock_uncertainty -setup 0.779 -from [get_clocks clk_smp] -to [get_clocks clk_half]
-set_clock_uncertainty -setup 0.565 -from [get_clocks clk_half] -to [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.725 -from [get_clocks clk_smp] -to [get_clocks clk_half]
+set_clock_uncertainty -setup 0.5375 -from [get_clocks clk_half] -to [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.40 -from [get_clocks clk_smp] -to [get_clocks clk_half]
 set_clock_uncertainty -hold 0.40 -from [get_clocks clk_half] -to [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.40 -from [get_clocks test_clk] -to [get_clocks test_clk_half]

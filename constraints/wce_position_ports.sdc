@@ -36,11 +36,12 @@ set_output_delay {*}$half_clock -min 0.0 $half_outputs
 # cfg_arm enters a two-stage synchronizer on clk_smp, and the configuration
 # bus, which the top changes only while the arm is low, is copied on the
 # second clk_smp edge after the synchronizer's output rises. Bounded alike,
-# the bus cannot arrive after its own arm. The top adds 4.0 ns, so the whole
-# crossing stays within one clk_smp period.
-set_max_delay 3.0 -ignore_clock_latency -from [get_ports cfg_*]
+# the bus cannot arrive after its own arm. The top adds 3.5 ns, so the whole
+# crossing stays within one clk_smp period of 6.25 ns.
+set_max_delay 2.5 -ignore_clock_latency -from [get_ports cfg_*]
 # rd_addr is set before rd_req rises and is taken only after the request has
-# passed its clk_half synchronizer. Each side gets half a clk_half period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rd_req rd_addr*}]
+# passed its clk_half synchronizer. Each side gets 6.0 ns, so the two stay
+# within one clk_half period of 12.5 ns.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rd_req rd_addr*}]
 # a synchronizer takes any early arrival, and the address and bus are held
 set_false_path -hold -from [get_ports {cfg_* rd_req rd_addr*}]

@@ -7,12 +7,12 @@
 # cycle later. Clock latency is left out, and hold is not checked, since a
 # synchronizer takes any early arrival.
 
-# arm and configuration, 4.0 ns here and 3.0 ns inside the partition, within one clk_smp period
-set_max_delay 4.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_position*/cfg_*]
-# ring request and address, 7.0 ns here and 7.0 ns inside the partition, within one clk_half period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_position*/rd_req u_position*/rd_addr*}]
-# status and ring reply from the partitions into hclk synchronizers, one clk_half period
-set_max_delay 14.0 -ignore_clock_latency -from [get_clocks clk_half] -to [get_clocks hclk]
+# arm and configuration, 3.5 ns here and 2.5 ns inside the partition, within one clk_smp period
+set_max_delay 3.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_position*/cfg_*]
+# ring request and address, 6.0 ns here and 6.0 ns inside the partition, within one clk_half period
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_position*/rd_req u_position*/rd_addr*}]
+# status and ring reply from the partitions into hclk synchronizers, within one clk_half period
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_half] -to [get_clocks hclk]
 # FIFO write pointer and the acquisition reset into hclk, one hclk period
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_qtr] -to [get_clocks hclk]
 # FIFO read pointer and the host reset into clk_qtr, one hclk period
