@@ -55,6 +55,3 @@ SIMULATION_RUN = $(SIMULATOR_TOOL) sim --threads 4 --seed 1 -nospecify
 # models for the gate-level netlists; SEED is replaced by each run's seed
 POWERUP_RUN = $(SIMULATOR_TOOL) sim --threads 1 --seed 1 -nospecify -D GATE_LEVEL --two-state=random:SEED --two-state-module wce_top
 
-# the functional ECO: the routed design takes on the target netlist by a
-# command of laypnr's own
-NETLIST_UPDATE := tools/netlist_update.tcl
