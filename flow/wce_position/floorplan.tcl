@@ -2,15 +2,16 @@
 # The die is 206 rows (778.68 um) high, so that four partitions stacked with
 # channels of 10 rows (37.8 um) stand 216 rows apart. The pitch is then an even
 # number of rows, every partition meets the top's rails in the same order, and
-# the top is about 3,330 um by 45 + W + 38 + 885 um, near 1.3:1. The core holds
-# the cells and the three rings at 53 % utilization, and its width W follows
-# from that area. The cells are counted from the synthesized netlist, each flop
-# at the area of its scan twin, and grown by 18 % for the clock tree and
-# repair.
+# the top is about 3,330 um by 45 + W + 38 + 885 um, near 1.3:1. The core
+# width W is that of the 140 MS/s grade, 3,298 sites, which held the cells and
+# the three rings at 52.0 % after routing. The 160 MS/s grade keeps the
+# outline, so that the top keeps its die and pins, and the report gives the
+# utilization that the synthesized netlist predicts in it. The cells are
+# counted from the synthesized netlist, each flop at the area of its scan
+# twin, and grown by 18 % for the clock tree and repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set utilization 0.53
 set growth 1.18
 set row_height 3.78
 set die_height [expr { 206 * $row_height }]
@@ -34,12 +35,13 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_area [expr { ($cell_area + $scan_area) * $growth }]
-set core_area [expr { ($placed_area + $memory_area) / $utilization }]
 
 set site_width 0.48
 set core_height [expr { $die_height - 2 * $margin_y }]
-set core_width [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
+set core_width [expr { 3298 * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
+set core_area [expr { $core_width * $core_height }]
+set predicted [expr { ($placed_area + $memory_area) / $core_area }]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -54,7 +56,7 @@ puts $sizing [format "synthesized cells        %10.0f um2" $cell_area]
 puts $sizing [format "scan twins, added        %10.0f um2" $scan_area]
 puts $sizing [format "after tree and repair    %10.0f um2 (x %.2f)" $placed_area $growth]
 puts $sizing [format "memories                 %10.0f um2" $memory_area]
-puts $sizing [format "core at %.0f %%            %10.0f um2" [expr { $utilization * 100 }] $core_area]
+puts $sizing [format "predicted utilization    %10.1f %%" [expr { $predicted * 100 }]]
 puts $sizing [format "core                     %10.2f x %.2f um" [expr { double([$core dx]) / $dbu }] [expr { double([$core dy]) / $dbu }]]
 puts $sizing [format "die                      %10.2f x %.2f um" [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }]]
 close $sizing

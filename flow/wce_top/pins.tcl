@@ -1,47 +1,24 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set middle [expr { double([$die yMax]) / $dbu / 2 }]
 
-proc ports { patterns } {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if { [$bterm getSigType] ne "SIGNAL" } {
-      continue
-    }
-    foreach pattern $patterns {
-      if { [string match $pattern [$bterm getName]] } {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# pins of release 1.2
+# The 160 MS/s grade is a drop-in for release 1.2, so every signal pin keeps
+# the layer, place and size that it had there. The table was written from
+# that layout's final DEF, where the pins were placed as follows: on the west
+# edge the clock root at mid-height and each position's samples and trigger
+# level with its partition; on the east edge the host clock at mid-height with
+# the bus and the result stream around it, and the test ports at the south
+# end.
+source flow/wce_top/pin_table.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0 } {
+    lappend unplaced [$bterm getName]
   }
-  return $names
 }
-
-# west edge
-# the clock root sits at mid-height, and each position's samples and trigger
-# lie level with its partition
-set_io_pin_constraint -pin_names [ports {clk_smp test_clk rst_smp_n}] -group -order \
-  -region left:[expr { $middle - 10 }]-[expr { $middle + 10 }]
-for { set index 0 } { $index < 4 } { incr index } {
-  set partition [$block findInst u_position$index]
-  set box [$partition getBBox]
-  set low [expr { double([$box yMin]) / $dbu + 20 }]
-  set high [expr { double([$box yMax]) / $dbu - 20 }]
-  set_io_pin_constraint -pin_names [ports [list smp${index}_* "trig\\\[$index\\\]"]] -region left:$low-$high
+if { [llength $unplaced] > 0 } {
+  error "pins: no place in the table for [join $unplaced {, }]"
 }
-
-# east edge
-# the host clock sits at mid-height with the bus and the result stream around
-# it, and the test ports lie at the south end
-set_io_pin_constraint -pin_names [ports {hclk hresetn}] -group -order \
-  -region right:[expr { $middle - 10 }]-[expr { $middle + 10 }]
-set_io_pin_constraint -pin_names [ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp res_*}] \
-  -region right:[expr { $middle - 300 }]-[expr { $middle + 40 }]
-set_io_pin_constraint -pin_names [ports {test_mode scan_*}] -region right:30-300
-
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # clock roots beside their pins
 # the clk_smp, clk_half and clk_qtr muxes, their gates and the divider go to
