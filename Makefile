@@ -303,11 +303,16 @@ trig-pulse:
 # project's own checks on both levels; every step runs, and the target fails
 # if any failed. Each sign-off run records its figures, and a recording run
 # writes only its own rows, so the other configurations' rows are kept aside
-# and merged back.
+# and merged back. The partition's finish and views run in make calls of
+# their own: in one call, the views were once seen to keep the outline of the
+# database before.
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=wce_position finish views picture
-	$(MAKE) LEVEL=wce_top finish picture
+	$(MAKE) LEVEL=wce_position finish
+	$(MAKE) LEVEL=wce_position views
+	$(MAKE) LEVEL=wce_position picture
+	$(MAKE) LEVEL=wce_top finish
+	$(MAKE) LEVEL=wce_top picture
 	failed=""; \
 	for name in wce_position_160 wce_top_160; do \
 	  cp runs/signoff.csv build/signoff_record_before.csv; \

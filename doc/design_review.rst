@@ -178,3 +178,58 @@ The layouts that first gave SIGNOFF PASS at both levels were checked flat across
      - moderate
      - The trunk is shorter than needed, and the ECO stage adds buffers beside the hclk mux until the two means meet.
      - clock report of that run, ``test_clk`` in shift
+
+Speed grade of 160 MS/s
+-----------------------
+
+The section of the plan on the 160 MS/s grade was reviewed against the released design, its constraints, bench, documents, worst paths and memory timing views. G7 and G8 were found by the first runs of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's bench catches 26 of 30 drawn mutants, the bar. Rewriting the correction multiplier or the fit's pipeline draws new mutants there, and a reset on a new pipeline register that is written before it is read survives, while the bench may not change.
+     - serious
+     - Datapath pipeline registers that are always written before they are read take no reset. The grade closed with the RTL of release 1.2 and the new ID, so no datapath was rewritten and the draw is that of release 1.2.
+     - coverage and mutants at both levels on the RTL of the grade (runs, "Speed grade of 160 MS/s")
+   * - G2
+     - With ID 0x5743_4502 a part rated for 140 MS/s cannot be told from one rated for 160 MS/s.
+     - serious
+     - ID 0x5743_4503, changed with the bench's expected value before the bench was held fixed.
+     - bench ``ahb``, and ``tests/scripts/bench_id_bad_input.sh``, in which the bench fails on a copy of the RTL with the ID of release 1.2
+   * - G3
+     - The hclk crossing bounds of 4.0 + 3.0 ns "within one clk_smp period", 7.0 + 7.0 ns and 14.0 ns "within one clk_half period", and the scan ports' func budgets of 2.85 ns were derived from 7.143 ns.
+     - serious
+     - Derived again: configuration 3.5 + 2.5 ns, ring request 6.0 + 6.0 ns, status and ring reply 12.0 ns, scan ports 2.5 ns (40% of 6.25 ns).
+     - the sign-off timing, sdc and exceptions checks at both levels, and flat timing
+   * - G4
+     - At exactly 6.25 ns, 16 clk_smp cycles are 5 hclk cycles, so each bench run sees one fixed phase between the acquisition clocks and hclk.
+     - serious
+     - The design files give the bench clk_smp at 6.249 ns and the timing target 6.25 ns.
+     - every bench run, at 6.249 ns
+   * - G5
+     - Once the limits of the grade are held, a sign-off of release 1.2's commit lacks its copies of them and fails the lock check.
+     - serious
+     - Release 1.2 is rebuilt and signed off from its own commit, and no current sign-off of it is claimed without a run.
+     - README, release section
+   * - G6
+     - Re-pipelining the fit can change its 77-cycle result latency, which the bench does not check.
+     - minor
+     - The fit was not re-pipelined, so the latency stays 77 cycles.
+     - fit specification
+   * - G7
+     - The first synthesis at 6.25 ns came out 619 um2 larger, and the partition, sized from the synthesized area, widened by four sites. That moved the top's die and its bank column.
+     - serious
+     - The partition keeps the 3,298-site core of release 1.2, and its floorplan reports the utilization that the netlist predicts.
+     - ``make check-floorplan`` at both levels, and the sign-off placement and goals checks
+   * - G8
+     - The top's pins were placed by the pin placer, which put ``clk_smp`` 14 um lower with the new netlist. The divider's cells beside it then fell beyond the end of a row cut by a partition's halo and lost their rails (PSM-0069).
+     - serious
+     - Every signal pin of the top takes the layer, place and size that it had in release 1.2, from a table written from that layout's final DEF by ``scripts/pin_table.py``.
+     - the grid check in the top's floorplan stage, and the sign-off grid check
