@@ -3,7 +3,7 @@ module wce_divider_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SMP_HALF_PERIOD = 3.5715;
+  localparam real SMP_HALF_PERIOD = 3.125;
   localparam real TEST_HALF_PERIOD = 20.0;
   localparam real MIN_PULSE = 0.4;
   localparam int RESET_CYCLES = 8;

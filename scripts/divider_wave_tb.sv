@@ -3,7 +3,7 @@ module wce_divider_wave_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SMP_HALF_PERIOD = 3.5715;
+  localparam real SMP_HALF_PERIOD = 3.125;
   localparam real HCLK_HALF_PERIOD = 10.0;
   localparam real TEST_HALF_PERIOD = 20.0;
 

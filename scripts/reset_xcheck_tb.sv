@@ -3,7 +3,7 @@ module wce_reset_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SMP_HALF_PERIOD = 3.5715;
+  localparam real SMP_HALF_PERIOD = 3.125;
   localparam real HCLK_HALF_PERIOD = 10.0;
   localparam int HCLK_CHECKED = 300;
   localparam int OUTPUTS = 6;

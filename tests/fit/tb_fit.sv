@@ -59,7 +59,7 @@ module tb_fit #(
 
   initial begin
     clk = 1'b0;
-    forever #14.2857 clk = ~clk;
+    forever #12.5 clk = ~clk;
   end
 
   logic [15:0] vectors [MAX_SEGMENTS * WORDS];

@@ -2,7 +2,7 @@
 
 module tb_trig_pulse;
 
-  localparam real PERIOD_NS = 7.1429;
+  localparam real PERIOD_NS = 6.25;
   localparam int RANDOM_CYCLES = 20000;
 
   logic             clk;
