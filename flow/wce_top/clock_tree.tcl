@@ -86,21 +86,25 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
 # half phase register and the next register of the scan chain, which sample
 # the divider at the leaf latency, then need the hold repair that follows.
 set root [[[$block findInst u_clocks.u_smp_mux.u_mux] findITerm X] getNet]
-set divider 0
+# The registers are listed first, since a leaf buffer left without loads is
+# destroyed on the way and the instance list must not change under the loop.
+set divider {}
 foreach inst [$block getInsts] {
   if { [string match {u_clocks.count*} [$inst getName]] } {
-    set clock [$inst findITerm CLK]
-    set leaf [$clock getNet]
-    $clock disconnect
-    $clock connect $root
-    incr divider
-    if { [llength [$leaf getITerms]] == 1 } {
-      odb::dbInst_destroy [[lindex [$leaf getITerms] 0] getInst]
-      odb::dbNet_destroy $leaf
-    }
+    lappend divider $inst
   }
 }
-puts "clock tree: $divider divider registers on [$root getName]"
+foreach inst $divider {
+  set clock [$inst findITerm CLK]
+  set leaf [$clock getNet]
+  $clock disconnect
+  $clock connect $root
+  if { [llength [$leaf getITerms]] == 1 } {
+    odb::dbInst_destroy [[lindex [$leaf getITerms] 0] getInst]
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "clock tree: [llength $divider] divider registers on [$root getName]"
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
