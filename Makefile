@@ -92,7 +92,9 @@ views: $(BUILD)/views/$(LEVEL).lef
 picture: $(BUILD)/$(LEVEL).png
 
 # content stamps: a stage runs again when the sum of its inputs and settings
-# changes, not when a file is only touched
+# changes, not when a file is only touched. The floorplan's sum takes the
+# views of the memories and of the partition, so that a new partition
+# rebuilds the top from its floorplan on.
 FORCE:
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
@@ -106,7 +108,7 @@ FINISH_INPUT ?= $(BUILD)/5_eco.odb
 SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.tcl)
 
 $(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SYNTHESIS_LIBS) $(SYNTHESIS_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(MACRO_LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS) $(GLOBAL_ROUTE_ADJUSTMENTS)))
