@@ -22,7 +22,7 @@ Top ports
    * - ``clk_smp``
      - in
      -
-     - sample clock, 140 MHz
+     - sample clock, 160 MHz
    * - ``test_clk``
      - in
      -
@@ -186,7 +186,7 @@ with differences in 17 bits and ``slope`` unsigned. A trigger is accepted only i
 
 The pulses of one position never overlap. With this output register, a second accepted trigger one cycle after the first would keep ``trig[P]`` high for three cycles, one two cycles after it would keep it high for four, and one three cycles after it would give two pulses with one low cycle between them. Such a trigger cannot arrive, because a position accepts a trigger only in WAIT. After the trigger sample it writes the 255 - ``pre`` samples of POST, sends the 136 words of its packet at one word a clk_half cycle at most, and writes ``pre`` samples in FILL before it waits again. Each valid sample takes at least one clk_smp cycle and each clk_half cycle is two, and a new arm can change ``pre`` between the two captures within 16 + ``lead`` <= ``pre`` <= 128. Two accepted triggers of one position, and the rises of their pulses, are therefore at least (256 - 128) + 272 + 16 = 416 clk_smp cycles apart, and 528 cycles apart under automatic re-arms, which keep ``pre``. An acquisition reset between them clears the capture and the pulse.
 
-Releases up to 1.1 held ``trig[P]`` high for one cycle and read ID as 0x5743_4501.
+Releases up to 1.1 held ``trig[P]`` high for one cycle and read ID as 0x5743_4501. Release 1.2, the same function at 140 MS/s, reads ID as 0x5743_4502.
 
 Capture
 ~~~~~~~
@@ -329,7 +329,7 @@ The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` ar
    * - 0x000
      - ID
      - RO
-     - 0x5743_4502. Bits 7:0 are the layout revision (0x02), bits 31:8 are 0x574345.
+     - 0x5743_4503. Bits 7:0 are the layout revision (0x03), bits 31:8 are 0x574345.
    * - 0x004
      - STATUS
      - RO
@@ -409,7 +409,7 @@ The partition's re-arm after a packet waits while a ring read is pending, that i
 
 * The slave sends a RING_DATA read to the partition only while the position's ARM bit is 0, and holds the transfer with wait states until the reply, so no ARM write can come while the request is pending.
 * The ARM bit can be set again only once ``sts_ack`` has fallen, and ``sts_ack`` falls only when the position is IDLE, after its packet.
-* ``rd_req`` rises at least one hclk cycle after the ARM bit falls and needs two clk_half cycles (28.6 ns) to pass the bridge's synchronizer, while the partition's synchronized arm falls within three clk_smp cycles (21.4 ns) of the ARM bit. A pending request therefore always meets a low arm, and the position goes IDLE at the end of its packet.
+* ``rd_req`` rises at least one hclk cycle after the ARM bit falls and needs two clk_half cycles (25.0 ns) to pass the bridge's synchronizer, while the partition's synchronized arm falls within three clk_smp cycles (18.75 ns) of the ARM bit. A pending request therefore always meets a low arm, and the position goes IDLE at the end of its packet.
 * A host reset clears ``rd_req`` and every ARM bit together. The partition's request falls within two clk_half cycles, inside the minimum host reset of 4 hclk cycles.
 
 The selector's branch that waits for this re-arm is therefore left out of the coverage figures, with this reason.

@@ -1,7 +1,7 @@
 Specification
 =============
 
-Bosten-WCE captures and characterizes the switching transients of four devices under test in a gate-driver evaluation instrument. Each position delivers gate voltage, drain voltage and drain current as 16-bit samples at 140 MS/s. The engine corrects offset and gain, triggers on a switching edge, keeps a 256-sample window of each channel, measures overshoot, 10/90% edge times and switching energy, and fits a second-order linear predictor to 128 samples of the ringing after the edge. Results leave as 8-word records on a 32-bit stream on the host clock, and the engine is configured through an AHB-Lite slave. The process is IHP SG13G2 with the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Ports, registers, formats and reset behaviour are given in the interface specification, and the fit's arithmetic in the fit specification.
+Bosten-WCE captures and characterizes the switching transients of four devices under test in a gate-driver evaluation instrument. Each position delivers gate voltage, drain voltage and drain current as 16-bit samples at 160 MS/s. The engine corrects offset and gain, triggers on a switching edge, keeps a 256-sample window of each channel, measures overshoot, 10/90% edge times and switching energy, and fits a second-order linear predictor to 128 samples of the ringing after the edge. Results leave as 8-word records on a 32-bit stream on the host clock, and the engine is configured through an AHB-Lite slave. The process is IHP SG13G2 with the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Ports, registers, formats and reset behaviour are given in the interface specification, and the fit's arithmetic in the fit specification.
 
 Levels
 ------
@@ -69,18 +69,18 @@ Clocks
      - mode
    * - clk_smp
      - port ``clk_smp``, west edge, mid-height
-     - 7.1429
-     - 0.215 / 0.05
+     - 6.25
+     - 0.1875 / 0.05
      - func
    * - clk_half
      - divider register in ``wce_top``, behind a clock mux
-     - 14.2857
-     - 0.429 / 0.05
+     - 12.5
+     - 0.375 / 0.05
      - func
    * - clk_qtr
      - divider register in ``wce_top``, behind a clock mux, top only
-     - 28.5714
-     - 0.858 / 0.05
+     - 25.0
+     - 0.75 / 0.05
      - func
    * - hclk
      - port ``hclk``, east edge, mid-height
@@ -93,7 +93,7 @@ Clocks
      - 1.2 / 0.05
      - shift
 
-The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its low bit, and the AND of both bits, enable two clock gates (sg13g2_slgcp_1) on clk_smp, whose outputs are clk_half and clk_qtr ahead of their clock muxes. clk_half passes every second clk_smp pulse and clk_qtr every fourth, always one that clk_half also passes. From any count, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The divided clocks are high for half a clk_smp period. A gated clock, rather than a divider register's output, also makes a simulation without delays take the divided edges in the same step as the clk_smp edge, so registers on clk_half and clk_qtr sample clk_smp registers before they change, as the balanced trees do in silicon. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master and the edges of the gated waveform, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
+These are the periods of the 160 MS/s grade, release 2.0. Release 1.2 ran clk_smp at 7.1429 ns (140 MS/s) with the same function at every port, and ID tells the grades apart (interface specification, Registers). The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its low bit, and the AND of both bits, enable two clock gates (sg13g2_slgcp_1) on clk_smp, whose outputs are clk_half and clk_qtr ahead of their clock muxes. clk_half passes every second clk_smp pulse and clk_qtr every fourth, always one that clk_half also passes. From any count, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The divided clocks are high for half a clk_smp period. A gated clock, rather than a divider register's output, also makes a simulation without delays take the divided edges in the same step as the clk_smp edge, so registers on clk_half and clk_qtr sample clk_smp registers before they change, as the balanced trees do in silicon. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master and the edges of the gated waveform, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
 
 The divider also drives two phase signals: ``half_phase`` on clk_smp, high in the clk_smp cycle that ends on a clk_half rising edge, and ``qtr_phase`` on clk_half, high in the clk_half cycle that ends on a clk_qtr rising edge. They are registered in their domains at the common leaf latency. The divider's counter is clocked at the root, so the phase registers capture from a source that launches about 1.8 ns earlier than their own clock. A delay chain sized for hold at the fast corner sits between them, beside the divider.
 
@@ -329,6 +329,8 @@ The floorplan as built differs from the first cut where the synthesized sizes an
      - a region of 20 by the span of a partition's scan pins, just past the strip
    * - host-side registers of position P
      - a region 150 wide east of the chain end registers, level with partition P, holding the 222 registers that drive its ``cfg_`` and ``rd_`` pins and their clock gates
+
+The 160 MS/s grade keeps this outline and the top's die, and every signal pin of the top keeps the layer, place and size that it had in release 1.2, so that the block is a drop-in for it. The partition's core is fixed at 3,298 sites, and its floorplan reports the utilization that the synthesized netlist predicts there. The top's pins are placed from a table written from the final layout of release 1.2.
 
 The partition's height was chosen so that the pitch of the column lands on whole rows under the 40 um channel limit. With 780 um and a pitch rounded up to 217 rows the channels were 40.26 um. The host-side registers are placed by position because every ``cfg_`` bit also runs to the read-back multiplexer near the register file. Left to the placer, the registers gathered at mid-height and some 840 wires ran north and south along the partitions' east edge, which overflowed global routing at the mouth of the channel between positions 1 and 2.
 
