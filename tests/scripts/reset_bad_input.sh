@@ -13,7 +13,7 @@ if cmp -s rtl/wce_result_stream.sv $folder/wce_result_stream.sv; then
   echo "reset bad input: FAIL (the edit changed nothing)"
   exit 1
 fi
-python3 - designs/wce_top.json $folder <<'PYTHON'
+python3 - designs/wce_top_160.json $folder <<'PYTHON'
 import json, sys
 design = json.load(open(sys.argv[1]))
 folder = sys.argv[2]

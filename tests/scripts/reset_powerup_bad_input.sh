@@ -9,7 +9,7 @@ set -u -o pipefail
 folder=build/scripts/reset_powerup_bad
 rm -rf $folder
 mkdir -p $folder
-mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/wce_top.json)
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/wce_top_160.json)
 
 POWERUP_FOLDER=$folder/run POWERUP_SEEDS=4 POWERUP_JOBS=4 scripts/reset_powerup "${sources[@]}" | tee $folder/run.log
 if [ ${PIPESTATUS[0]} -ne 0 ] && grep -q 'samples with res_valid high: [1-9]' $folder/run.log; then

@@ -5,7 +5,7 @@
 set -u -o pipefail
 
 flow=build/agreement/wce_position
-signoff=${SIGNOFF_OUT:-build/signoff/wce_position}
+signoff=${SIGNOFF_OUT:-build/signoff/wce_position_160}
 folder=build/scripts/timing_agreement_bad
 rm -rf $folder
 mkdir -p $folder
