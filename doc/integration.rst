@@ -3,33 +3,34 @@ Integration notes
 
 Bosten-WCE is handed to chip integration as one hard macro, ``wce_top``. It contains the four partitions ``u_position0`` to ``u_position3`` in a column along its west side, seventeen memories, and the top's own logic in the east region. The block has one supply pair, signal pins on its west and east edges only, and no pin on the north or south edge. The ports, registers and reset effects are given in the interface specification, and the clocks, floorplan and scan in the specification.
 
-Changes in release 1.2
+Changes in release 2.0
 ----------------------
 
-Release 1.2 changes two things that are seen at the ports, made as a functional ECO of the top on the routed layout of release 1.1.
+Release 2.0 is the design of release 1.2 closed again for 160 MS/s. It keeps the function at every port, the ports, the die, the pins, the partition outline, the memories and the scan structure of release 1.2, so that it replaces release 1.2 in the chip without a change to the chip's floorplan. An integrator sees these changes.
 
-* ``trig[P]`` is high for two clk_smp cycles, so that a front end that takes it on a clock of half the sample rate cannot miss it. It rises in the same cycle as before, after edge ``t+5`` for a sample captured at edge ``t``, and falls after edge ``t+7``. The interface specification, section Trigger, gives what a second trigger during the pulse would give and why none can come.
-* ID reads 0x5743_4502. Bits 7:0 give the layout revision, 0x02.
+* ``clk_smp`` runs at 160 MHz (6.25 ns), clk_half at 12.5 ns and clk_qtr at 25 ns. hclk (20 ns) and ``test_clk`` (40 ns) are unchanged. The setup uncertainty is still 3% of each period, now 0.1875, 0.375 and 0.75 ns.
+* ``trig[P]`` is high for two clk_smp cycles as in release 1.2, which is now 12.5 ns.
+* ID reads 0x5743_4503. Bits 7:0 give the layout revision, 0x03, and tell release 2.0 from release 1.2 (0x5743_4502).
+* The func budgets of the scan ports on clk_smp are 2.5 ns, 40% of the new period. Every other port budget keeps its value in ns (see Port budgets).
+* The bounds on the hclk crossings are derived again from the new periods. Configuration and arm into a partition are bounded at 3.5 ns in the top and 2.5 ns inside the partition, within one clk_smp period. The ring request and address are bounded at 6.0 ns in the top and 6.0 ns inside the partition, and status and the ring reply into the hclk synchronizers at 12.0 ns, each within one clk_half period. These bounds lie inside the block and are left out of its timing models.
 
-The partition, its layout and its views are those of release 1.1 to the byte. In the top, four registers ``u_west.trig_delayed[0]`` to ``[3]`` and four OR gates stand beside the west port registers, and two AND gates in the register file's read logic. Eight buffers give the new registers their reset and scan enable from branches of those trees with room, and eight antenna cells stand beside the new loads of the partitions' ``trig`` pins. No cell of release 1.1 moved, changed its size or was removed, apart from 48 fill cells where the new cells stand. The outline, the pins, the supply grid, the clock tree's cells and every wire on TopMetal1 and TopMetal2 are unchanged, and the sign-off command's frozen check holds them to the layout of release 1.1. The ECO record in ``runs/`` lists the cells, the rerouted nets and the difference of the two GDS files.
+The two-cycle trigger pulse of release 1.2, made there as a functional ECO on the routed top of release 1.1, is now part of the RTL, and release 2.0 has no ECO. Both levels are fresh layouts, placed and routed from their synthesized netlists. Every signal pin of the top is placed from a table written from the final DEF of release 1.2 and keeps its layer, place and size, and the partitions, the memories and the TopMetal2 supply straps keep their places as well. The cells, wires, clock trees and scan order inside the outline are new, so the views, timing models, parasitics and scan patterns of release 1.2 do not apply to release 2.0. Every figure in these notes is taken from the layouts of commit 636509f unless it names another layout.
 
-The ``trig`` outputs leave the same output registers over the same wires as in release 1.1, so their output budget is met as before. ``hrdata[0]`` and ``hrdata[1]`` pass one more gate. With the flow's extraction at the slow corner their output paths have +6.21 and +5.98 ns of setup slack (release 1.1: +6.34 and +6.04 ns) and +0.44 and +0.40 ns of hold slack (+0.39 and +0.38 ns). The new registers add one register each to chains 8 and 9 of the top at two places, so those chains hold 1,927 and 1,928 registers (table in Scan).
-
-The hand-off views of release 1.2 are written from the ECO's layout. Figures below that name the run of commit 8168cc3 hold for release 1.2 wherever the ECO does not change them: the partition throughout, and the top's outline, pins, grid and clock tree.
+Release 1.2 is rebuilt and signed off from its own commit, 64e5f9d, and its integration notes are those of that commit.
 
 Outline and pins
 ----------------
 
-The die is 2,573.28 um wide and 3,315.06 um tall (8.53 mm2), as the specification's floorplan as built gives it and as the final DEF of the whole sign-off run of commit 8168cc3 has it. The partitions are stacked with ``u_position0`` at the north, each 1,603.2 by 778.68 um at a pitch of 816.48 um. Mid-height is at y = 1,657.53 um from the south edge.
+The die is 2,573.28 um wide and 3,315.06 um tall (8.53 mm2), as the specification's floorplan as built gives it and as the top's final DEF of the layouts of commit 636509f has it. The partitions are stacked with ``u_position0`` at the north, each 1,603.2 by 778.68 um at a pitch of 816.48 um. Mid-height is at y = 1,657.53 um from the south edge.
 
-Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at least 20 um from a corner. The flow places each group within a range of the edge, and the table gives both that range and the span of the pins in the final layout of the whole sign-off run of commit 8168cc3, with y measured from the south edge.
+Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at least 20 um from a corner. In release 1.2 the flow placed each group within a range of the edge. Release 2.0 places every pin from a table written from the final DEF of release 1.2, so the pins still meet those ranges. The table gives the range and the span of the pin centres in the top's final DEF of the layouts of commit 636509f, with y measured from the south edge. In that DEF each of the 352 signal pins, and each shape of the VDD and VSS pins, has the same layer, place and size as in the final DEF of the top of release 1.2, so every span equals that of release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge
-     - range of the flow
+     - range of the flow (release 1.2)
      - pins
      - span (y, um)
      - layers
@@ -94,10 +95,10 @@ Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at leas
      -
      - TopMetal2
 
-The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. The spans above are those that the same command prints.
+The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEF of release 1.1 (the whole sign-off run of commit 8168cc3) and has not been drawn again for release 2.0. The outline, the places of the partitions and memories, the signal pins and the TopMetal2 straps in the top's final DEF of the layouts of commit 636509f are the same as in that DEF, so the picture holds for release 2.0.
 
 .. image:: images/wce_top_pins.png
-   :alt: outline of wce_top with partitions, memories, signal pins by function and the TopMetal2 supply straps, from the final DEF of the whole sign-off run of commit 8168cc3
+   :alt: outline of wce_top with partitions, memories, signal pins by function and the TopMetal2 supply straps, from the final DEF of release 1.1, whose outline, pins, macro places and straps release 2.0 keeps
 
 Clocks
 ------
@@ -112,9 +113,9 @@ Clocks
      - clocks inside
    * - ``clk_smp``
      - west, mid-height
-     - 140 MHz
+     - 160 MHz
      - func
-     - clk_smp, and clk_half and clk_qtr divided from it
+     - clk_smp, and clk_half (80 MHz) and clk_qtr (40 MHz) divided from it
    * - ``hclk``
      - east, mid-height
      - 50 MHz
@@ -126,7 +127,7 @@ Clocks
      - shift
      - every register, through a clock mux at each of the four roots
 
-The insertion delay from each clock pin to the registers is budgeted at 4.5 ns at the slow corner for the acquisition clocks and for ``test_clk``, and at 3.5 ns for hclk, against a limit of 5.1 ns. The project's clock report of the whole sign-off run of commit 8168cc3 gives these insertion delays over every register and memory clock pin of both levels, in ns, without derates. The divider's two registers, which are clocked at the clk_smp root by design, are left out.
+The insertion delay from each clock pin to the registers is budgeted at 4.5 ns at the slow corner for the acquisition clocks and for ``test_clk``, and at 3.5 ns for hclk, against a limit of 5.1 ns. The project's clock report of the layouts of commit 636509f gives these insertion delays over every register and memory clock pin of both levels, in ns, without derates. The divider's two registers, which are clocked at the clk_smp root by design (0.35 ns at the slow corner), are left out.
 
 .. list-table::
    :header-rows: 1
@@ -137,26 +138,28 @@ The insertion delay from each clock pin to the registers is budgeted at 4.5 ns a
      - fast, min / mean / max
    * - ``clk_smp``
      - clk_smp
-     - 3.129 / 3.228 / 3.596
-     - 1.259 / 1.367 / 1.389
+     - 3.316 / 3.441 / 3.583
+     - 1.392 / 1.526 / 1.549
    * - ``clk_smp``
      - clk_half
-     - 3.295 / 3.506 / 3.597
-     - 1.368 / 1.493 / 1.510
+     - 3.337 / 3.620 / 3.714
+     - 1.408 / 1.553 / 1.580
    * - ``clk_smp``
      - clk_qtr
-     - 3.301 / 3.363 / 3.422
-     - 1.405 / 1.435 / 1.460
+     - 3.413 / 3.467 / 3.521
+     - 1.471 / 1.492 / 1.518
    * - ``hclk``
      - hclk
-     - 2.886 / 2.985 / 3.113
-     - 1.276 / 1.300 / 1.328
+     - 3.597 / 3.657 / 3.712
+     - 1.556 / 1.587 / 1.614
    * - ``test_clk``
      - every register, in shift
-     - 3.135 / 3.324 / 3.601
-     - 1.263 / 1.414 / 1.453
+     - 3.203 / 3.471 / 3.794
+     - 1.350 / 1.495 / 1.607
 
-The port budgets count from the mean clock arrival at the top's own registers, not from the clock pin, and the port registers of the top are held to that mean. The sign-off command's clock check of the same run measures these means, in ns.
+Every insertion delay is within the limit. The hclk tree's latest pin, at 3.71 ns, lies 0.21 ns over its budget, and the latest ``test_clk`` pin in shift is an hclk register.
+
+The port budgets count from the mean clock arrival at the top's own registers, not from the clock pin, and the port registers of the top are held to that mean. The sign-off command's clock check on the same layouts measures these means, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -166,19 +169,19 @@ The port budgets count from the mean clock arrival at the top's own registers, n
      - typical
      - fast
    * - clk_smp
-     - 3.126
-     - 1.945
-     - 1.294
+     - 3.297
+     - 2.098
+     - 1.439
    * - hclk
-     - 2.904
-     - 1.864
-     - 1.276
+     - 3.605
+     - 2.305
+     - 1.571
    * - test_clk, in shift
-     - 3.133
-     - 1.984
-     - 1.345
+     - 3.325
+     - 2.106
+     - 1.437
 
-This mean is the latency that the chip's tree must balance against. The chip's clock tree must treat each clock pin of the block as a sink with that insertion delay at each corner, and deliver the clock to the pin that much earlier than to its own flip-flops. The block's registers at the ports are then clocked together with the chip's flip-flops. The timing models of the views give each clock pin ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For ``clk_smp`` in the slow model of that run they range from about 0.4 ns, the divider's registers at the root, to 3.4 to 3.9 ns with the input slew. Neither is the latency to balance against, so a tree builder that takes a pin's insertion delay from these arcs must be given the mean above instead. If the chip's tree instead ends at the block's clock pin level with its own flip-flops, the block's registers are clocked about 3.1 ns late at the slow corner, so every output path loses that delay from its setup margin and every input path needs that much more hold margin.
+This mean is the latency that the chip's tree must balance against. The chip's clock tree must treat each clock pin of the block as a sink with that insertion delay at each corner, and deliver the clock to the pin that much earlier than to its own flip-flops. The block's registers at the ports are then clocked together with the chip's flip-flops. The timing models of the views give each clock pin ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For ``clk_smp`` the minimum arc is set by the divider's registers at the root and the maximum by the latest register with the input slew. Neither is the latency to balance against, so a tree builder that takes a pin's insertion delay from these arcs must be given the mean above instead. The top's timing models of the layouts of commit 636509f have not been written yet, so the values of these arcs are not given here. If the chip's tree instead ends at the block's clock pin level with its own flip-flops, the block's registers are clocked about 3.3 ns late on clk_smp and 3.6 ns late on hclk at the slow corner, so every output path loses that delay from its setup margin and every input path needs that much more hold margin.
 
 ``clk_smp`` and ``hclk`` are asynchronous to each other. In func, ``test_mode`` and ``scan_en`` must be held at 0. ``test_clk`` must be parked high outside shift.
 
@@ -219,7 +222,7 @@ Each budget below is the chip's share of a path at a port. For an input it is th
      - in, out
      - clk_smp
      - func
-     - 2.85
+     - 2.5
    * - ``scan_in[11:10]``, ``scan_out[11:10]``
      - in, out
      - hclk
@@ -233,21 +236,7 @@ Each budget below is the chip's share of a path at a port. For an input it is th
 
 ``rst_smp_n`` is timed as the samples are, since the front end drives it on clk_smp. ``hresetn`` is released on an hclk edge, and its budget times recovery and removal at the bus registers that it clears directly. In shift, ``clk_smp`` still clocks the divider's clock gates, so it is held to the budget of a data input.
 
-In the hand-off constraints each budget refers by ``-reference_pin`` to the register nearest the mean arrival at the slow, typical and fast corners, with the parasitics delivered in the views. In the hand-off views of the whole sign-off run of commit 8168cc3 these registers are the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - reference register
-   * - clk_smp
-     - ``u_west.smp_data[81]``
-   * - hclk
-     - ``u_regs.g_position[2].mode[11]``
-   * - test_clk
-     - ``u_fit.u_read.measure[101]``
-
-The reference register is chosen again each time the views are written, so the chip's constraints must be taken from the views that are delivered with the layout.
+In the hand-off constraints each budget refers by ``-reference_pin`` to the register nearest the mean arrival at the slow, typical and fast corners, with the parasitics delivered in the views. The reference register is chosen again each time the views are written, so the chip's constraints must be taken from the views that are delivered with the layout. The views of the layouts of commit 636509f have not been written yet, and their reference registers are not given here.
 
 Resets
 ------
@@ -306,33 +295,33 @@ The block has twelve chains. Chains 0 to 7 run through the partitions, chain 2P+
      - 1,920
    * - 8
      - the top's acquisition registers
-     - ``u_writer3.entry0_data[44]``
-     - ``u_writer2.entry0_data[8]``
-     - 1,927 (1,925 in release 1.1)
+     - ``u_writer3.entry0_data[26]``
+     - ``u_fit.u_read.bank_addr[2]``
+     - 1,927
    * - 9
      - the top's acquisition registers
-     - ``u_fit.u_read.response_position[1]``
-     - ``u_writer0.entry0_data[15]``
-     - 1,928 (1,926 in release 1.1)
+     - ``u_writer1.entry0_data[50]``
+     - ``u_writer0.entry0_data[14]``
+     - 1,928
    * - 10
      - the top's hclk registers
-     - ``u_regs.g_position[3].trig[3]``
-     - ``u_stream.res_data[30]``
+     - ``u_regs.g_position[3].corr0[3]``
+     - ``u_stream.res_data[24]``
      - 559
    * - 11
      - the top's hclk registers
-     - ``u_stream.res_data[4]``
-     - ``u_regs.g_position[0].corr0[1]``
+     - ``u_stream.res_data[11]``
+     - ``u_regs.g_position[0].mode[15]``
      - 560
 
-The lengths and end registers are those of the chain reports of both levels in the whole sign-off run of commit 8168cc3, with the four registers of release 1.2 in chains 8 and 9, each right after the west port register beside it: ``u_west.trig_delayed[3]`` and ``[2]`` in chain 8 after ``u_west.smp_data[159]`` and ``[108]``, ``u_west.trig_delayed[1]`` and ``[0]`` in chain 9 after ``u_west.smp_valid[1]`` and ``u_west.trig[0]``. The partition's chains hold 1,917 and 1,918 registers, and the top adds its entry and exit register to each. The project's scan-shift check shifts every chain of the top's final netlist in simulation, measures these lengths, and finds no chain inverting and no mismatch, on the layouts of release 1.1 and of release 1.2. The longest chain, 1,928 registers, sets the time to load or unload every chain, 77.1 us at 25 MHz.
+The lengths and end registers are those of the chain reports of both levels of the layouts of commit 636509f. The partition's chains hold 1,917 and 1,918 registers, and the top adds its entry and exit register to each. The four registers ``u_west.trig_delayed[0]`` to ``[3]`` are stitched by place like every other register, two in chain 8 and two in chain 9. The lengths are those of release 1.2, but the order of every chain and the end registers of chains 8 to 11 differ from it, so scan patterns must be generated again from the chain reports of release 2.0. The project's scan-shift check shifts every chain of both levels' final netlists in simulation, measures these lengths, and finds no chain inverting and no mismatch on these layouts. The longest chain, 1,928 registers, sets the time to load or unload every chain, 77.1 us at 25 MHz.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins are the horizontal TopMetal2 straps of its grid, 8.0 um wide at a pitch of 50.4 um for each net, VDD and VSS alternating. In the final layout of the whole sign-off run of commit 8168cc3, 65 straps of each net run across the whole die from the west to the east edge. Below them the top has vertical TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps across the memories' supply pins, and each partition ends its grid in TopMetal1 pins under the TopMetal2 straps.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins are the horizontal TopMetal2 straps of its grid, 8.0 um wide at a pitch of 50.4 um for each net, VDD and VSS alternating. In the top's final layout of commit 636509f, as in release 1.2, 65 straps of each net run across the whole die from the west to the east edge. Below them the top has vertical TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps across the memories' supply pins, and each partition ends its grid in TopMetal1 pins under the TopMetal2 straps.
 
-The static IR-drop limit is 2.5% a rail for the block, shared as 1.0% in the top and 1.5% in each partition, since the drops of the two levels add. The sign-off command evaluates a static drop with ideal supplies at every supply pin shape of the level, so the chip's own drop up to the straps comes on top and must be kept within the chip's budget. In the whole sign-off run of commit 8168cc3 the sign-off command gives these worst drops of both levels, with the power of the testbench's workload run in func at the typical corner.
+The static IR-drop limit is 2.5% a rail for the block, shared as 1.0% in the top and 1.5% in each partition, since the drops of the two levels add. The sign-off command evaluates a static drop with ideal supplies at every supply pin shape of the level, so the chip's own drop up to the straps comes on top and must be kept within the chip's budget. On the layouts of commit 636509f the sign-off command gives these worst drops of both levels, with the power of the testbench's workload run in func at the typical corner with clk_smp at 6.249 ns.
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +332,14 @@ The static IR-drop limit is 2.5% a rail for the block, shared as 1.0% in the top
      - VSS
    * - top, ``wce_top``
      - 1.0%
-     - 0.107% (1.28 mV)
-     - 0.087% (1.05 mV)
+     - 0.101% (1.21 mV)
+     - 0.083% (0.997 mV)
    * - partition, ``wce_position``
      - 1.5%
-     - 0.038% (0.459 mV)
-     - 0.043% (0.518 mV)
+     - 0.047% (0.565 mV)
+     - 0.044% (0.526 mV)
 
-The same sign-off run of the top gives 83.75 mW for the whole block on that workload, each partition counted with the 16.55 mW of its own run, without glitch power.
+The same sign-off run of the top gives 96.85 mW for the whole block on that workload, each partition counted with the 18.97 mW of its own run, without glitch power.
 
 Memories
 --------
@@ -380,7 +369,7 @@ The memories' BIST is not used. Every memory sits behind a wrapper that ties its
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The manifest of the whole sign-off run of commit 8168cc3 gives the ``wce_top`` layout sha256 2f7f32ed5e3d2d47 and the ``wce_position`` layout sha256 2add4f96b013eb3f, and marks the working tree as not clean. The only files changed were the clock-arrival tables and the run table, which the same run writes before the views. The whole sign-off runs of commit ac03116 (release 1.0), of commit 1254f34 (run 14) and of commit d631e5f (release 1.1, run 15) rebuilt both layouts to the same checksums. Their manifests differ from that run's only in the two GDS files, which carry fill (in runs 14 and 15 ``wce_top.gds`` sha256 7c41c31fe6baa95b and ``wce_position.gds`` 13db28ee75067344), and in the first line of each constraint file, which names the commit. Every figure of these notes that names the run of commit 8168cc3 therefore holds for both releases. For release 1.2 the top's views are written from the ECO's layout. The manifest of the whole sign-off runs of commit 64e5f9d (runs 17 and 18) names that commit, marks the working tree as clean, and gives the ``wce_top`` layout sha256 c2da8cd8d67eb586 and the ``wce_position`` layout sha256 2add4f96b013eb3f, with ``wce_top.gds`` sha256 776dc035fb3cebfb and ``wce_position.gds`` 13db28ee75067344. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In these views the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.869, 1.283 and 2.005 ns at the fast, typical and slow corners.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The views and manifest of the layouts of commit 636509f have not been written yet. Those layouts are the databases with sha256 114b6173dec3d1a3 (``wce_top``) and b7f974d2c242d21d (``wce_position``), and the GDS files with sha256 230d56ca270c85fe and 85a0f92f6e0e6c50. The views of release 1.2, listed in the manifest of commit 64e5f9d, belong to other layouts and must not be used with release 2.0. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In the partition's views of these layouts, from its views stage, the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.872, 1.274 and 1.978 ns at the fast, typical and slow corners.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +420,7 @@ Clock arrival at crossing registers
    * - ``result``
      - ``pass`` or ``FAIL`` against the limit, ``root`` for a pair with a register at the clock root, ``async`` for an hclk crossing in func, ``listed`` for a crossing with the hclk tree in shift
 
-The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. On the layouts of the whole sign-off run of commit 8168cc3 (``wce_top`` database sha256 2f7f32ed5e3d2d47, ``wce_position`` 2add4f96b013eb3f), which run 14 rebuilt to the same checksums and from which it wrote the committed tables again, the widest differences of the pairs held to the limit are these, in ns.
+The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written from the layouts of release 1.1 (commit d631e5f) and have not been written again for release 2.0. The generator of the tables, applied to the clock report of the layouts of commit 636509f (``wce_top`` database sha256 114b6173dec3d1a3, ``wce_position`` b7f974d2c242d21d), gives these widest differences of the pairs held to the limit, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -442,34 +431,34 @@ The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchr
      - shift, slow
      - shift, fast
    * - clk_smp and clk_half
-     - 0.401
-     - 0.203
-     - 0.262
-     - 0.142
+     - 0.297
+     - 0.130
+     - 0.176
+     - 0.125
    * - clk_smp and clk_qtr
-     - 0.225
-     - 0.128
-     - 0.122
-     - 0.067
+     - 0.101
+     - 0.045
+     - 0.104
+     - 0.062
    * - clk_half and clk_qtr
-     - 0.098
-     - 0.078
-     - 0.093
-     - 0.033
+     - 0.120
+     - 0.068
+     - 0.121
+     - 0.059
    * - hclk and any other
      - no limit
      - no limit
      - no limit
      - no limit
 
-Every pair held to the limit is within it. The widest, 0.401 ns in func at the slow corner, lies inside ``u_position2`` between the packer's ``word[78]`` on clk_half and ``sample_in[30]`` on clk_smp.
+Every pair held to the limit is within it. The widest, 0.297 ns in func at the slow corner, lies inside ``u_position1`` between ``u_config.gain[45]`` on clk_smp and ``u_energy.product_a[9]`` on clk_half.
 
 Fill and density
 ----------------
 
 Both levels' GDS carry metal fill on Metal1 to TopMetal1 and Activ fill, drawn by the flow's finish stage (``flow/fill_gds.py``) as datatype 22 of each layer, in each level's own top cell. Fill keeps off the kit's memories, and the top's fill keeps off the partitions, whose GDS carry their own. Metal fill keeps 0.5 um from the wires of its own layer, and 1.0 um from clock wires on their own layer and on the layers directly above and below. Activ fill lies only outside the cells' outlines. TopMetal2 carries no fill, since the top's supply straps give it 31.8% of the die. The chip's own fill step must keep off the block's outline, because the block's fill is already drawn to the kit's rules.
 
-On the top's GDS of the whole sign-off run of commit 1254f34 (run 14), partitions included, the kit's density deck measures these global densities. No 800 um window is under its minimum.
+On the top's GDS of the layouts of commit 636509f, with the partitions and their fill merged in, the kit's density deck, as the sign-off command runs it at the top, measures these global densities. It gives no marker, so no 800 um window is under its minimum.
 
 .. list-table::
    :header-rows: 1
@@ -478,65 +467,64 @@ On the top's GDS of the whole sign-off run of commit 1254f34 (run 14), partition
      - density
      - the kit's range
    * - Activ
-     - 37.64%
+     - 37.67%
      - 35 to 55%
    * - GatPoly
-     - 23.27%
+     - 23.23%
      - at least 15%
    * - Metal1 to Metal5
-     - 47.14, 45.64, 46.35, 44.07, 42.64%
+     - 47.11, 45.67, 46.05, 43.85, 42.09%
      - 35 to 60%
    * - TopMetal1, TopMetal2
-     - 29.98, 31.82%
+     - 29.74, 31.82%
      - 25 to 70%
 
-The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. In run 14 every case passes with these worst figures over both modes and both corners:
+The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. It has not been run on the layouts of commit 636509f, so the effect of the fill on them is not measured. Without the fill, the flat timing and the clock report of these layouts pass every case with these worst figures over both modes and both corners.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - without fill
-     - with the fill as grounded metal
    * - setup between registers
-     - +0.495 ns
-     - +0.385 ns
+     - +0.247 ns (func, slow)
    * - hold between registers
-     - +0.104 ns
-     - +0.123 ns
+     - +0.058 ns (shift, fast)
    * - hold at the partition's ports, on its timing model
-     - +0.042 ns
-     - +0.049 ns
+     - +0.055 ns (shift, fast)
    * - clk_smp insertion delay, latest pin, slow corner
-     - 3.60 ns
-     - 3.70 ns
-   * - skew within clk_smp and within test_clk, slow corner
-     - 0.47 ns
-     - 0.52 ns
+     - 3.58 ns
+   * - skew within clk_smp, slow corner
+     - 0.27 ns
+   * - skew within test_clk in shift, slow corner
+     - 0.59 ns
 
-Before the fill kept clear of the clock wires, the same extraction raised the latest clk_smp pin to 4.04 ns and test_clk's skew in shift to 0.75 ns. The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` gives the trials.
+The skew of ``test_clk`` lies within 10 ps of the 0.6 ns limit before any fill is counted. The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` explains why the fill keeps clear of the clock wires.
 
 Known misses
 ------------
 
-In the whole sign-off run of commit 8168cc3 the sign-off of both levels passes, and so it does in those of commits ac03116, 1254f34 (run 14), d631e5f (run 15) and, for release 1.2 with the ECO's top, 64e5f9d (runs 17 and 18), whose release runs pass as well. Every project check of those runs passes on the same layouts: flat timing across both levels at both corners in both modes, the clock report, the divider and reset simulations, both floorplan checks, scan shift of both levels and the hand-off views. Run 14 adds the flat timing and the clock report with the fill in the extraction, and the equivalence checker's proof that both routed netlists equal the RTL with ``scan_en`` at 0. The sign-off command's own equivalence check rests 333 of the top's 17,552 compare points on random runs, and that proof covers them. The points below are still open.
+On the layouts of commit 636509f the sign-off command passes every check at both levels except the record check and, at the top, the levels check. The record check fails because ``runs/signoff.csv`` holds no row yet for the configurations of release 2.0. The levels check at the top takes the partition's verdict, which the record check has made FAIL. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.123 ns setup and +0.044 ns hold at the top. The sign-off command's equivalence check proves every output, register and macro input of both routed netlists equal to the synthesized netlist. The project's checks that passed on the same layouts are the flat timing across both levels at both corners in both modes, the clock report, scan shift of both levels, the power-up reset, both floorplan checks, and the equivalence checker's proof that both routed netlists equal the RTL with ``scan_en`` at 0.
+
+These have not been run on the layouts of commit 636509f: a whole ``make signoff`` from a clean checkout, the sign-off command's release runs, the hand-off views and manifest, the clock-arrival tables, the flat timing and clock report with the fill in the extraction, the kit's antenna deck with diodes counted per layer across the partitions' edges, and the kit's full DRC deck. The points below are still open.
 
 .. list-table::
    :header-rows: 1
 
    * - point
-     - figure in that run
+     - figure on the layouts of commit 636509f
      - limit
-   * - the kit's full DRC deck on the top's filled GDS, extra and density rules included, run outside the sign-off command on the GDS of the release run of commit 1254f34 (run 14)
-     - 1,024 off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout; no other marker, every density and fill rule met
+   * - the kit's full DRC deck on the top's filled GDS, extra and density rules included
+     - not run. The sign-off command runs the main and density rules and leaves the extra rules out at this size. On release 1.2's GDS the full deck marked only off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout
      - no marker
    * - fill in the parasitics
-     - the delivered SPEF and the sign-off command's timing are extracted without the fill; with the fill as grounded metal the project's flat timing and clock report pass (setup +0.385 ns, hold +0.049 ns, skew 0.52 ns)
+     - the delivered SPEF and the sign-off command's timing are extracted without the fill, and the flat timing with the fill as grounded metal has not been run
      - fill counted
+   * - skew of ``test_clk`` over every sink, in shift at the slow corner
+     - 0.592 ns without fill, and not measured with it
+     - 0.6 ns
    * - temperature of the fast corner
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
 
-The off-grid pin shapes lie in a memory layout of the kit, which the project does not change; the kit's full deck found no fault on the block's own shapes or fill.
-
-The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists, whose cell models clear on the reset's level, leave reset correctly from 24 random start states with both resets low from time 0 (``make reset-powerup``, run 15).
+The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 636509f, whose cell models clear on the reset's level, leave reset correctly from 24 random start states with both resets low from time 0 (``make reset-powerup``).

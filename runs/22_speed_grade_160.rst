@@ -72,6 +72,6 @@ Project checks on these layouts
    scan_shift: PASS (wce_top, build/wce_top/6_final.v, chain lengths as in build/wce_top/reports/scan_chains.rpt)
    reset_powerup: PASS (24 random start states of build/wce_top/6_final.v, resets low from the start)
 
-The equivalence of both routed netlists to the RTL, ``make check-floorplan`` at both levels, ``make divider-sim``, ``make reset-xcheck`` and ``make trig-pulse`` passed too. The skew of ``test_clk`` over every sink in shift at the slow corner, 0.59 ns, is within 10 ps of the 0.6 ns limit (0.52 ns in release 1.2), and the top's worst hold slack, +0.044 ns, is smaller than release 1.2's +0.128 ns.
+The equivalence of both routed netlists to the RTL, ``make check-floorplan`` at both levels, ``make divider-sim``, ``make reset-xcheck`` and ``make trig-pulse`` passed too. The skew of ``test_clk`` over every sink in shift at the slow corner, 0.59 ns, is within 10 ps of the 0.6 ns limit (0.47 ns in release 1.2), and the top's worst hold slack, +0.044 ns, is smaller than release 1.2's +0.128 ns.
 
 The sign-off runs of this record failed only the record check, since ``runs/signoff.csv`` had no row for the new configurations yet, and at the top the levels check, which follows the partition's verdict. The whole run from a clean checkout is the record "Release 2.0 from a clean checkout".
