@@ -236,7 +236,7 @@ Each budget below is the chip's share of a path at a port. For an input it is th
 
 ``rst_smp_n`` is timed as the samples are, since the front end drives it on clk_smp. ``hresetn`` is released on an hclk edge, and its budget times recovery and removal at the bus registers that it clears directly. In shift, ``clk_smp`` still clocks the divider's clock gates, so it is held to the budget of a data input.
 
-In the hand-off constraints each budget refers by ``-reference_pin`` to the register nearest the mean arrival at the slow, typical and fast corners, with the parasitics delivered in the views. The reference register is chosen again each time the views are written, so the chip's constraints must be taken from the views that are delivered with the layout. The views of the layouts of commit 636509f have not been written yet, and their reference registers are not given here.
+In the hand-off constraints each budget refers by ``-reference_pin`` to the register nearest the mean arrival at the slow, typical and fast corners, with the parasitics delivered in the views. The reference register is chosen again each time the views are written, so the chip's constraints must be taken from the views that are delivered with the layout. The reference registers of the views of commit 636509f are not listed here; they stand in the hand-off SDC files.
 
 Resets
 ------
@@ -369,7 +369,7 @@ The memories' BIST is not used. Every memory sits behind a wrapper that ties its
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The views and manifest of the layouts of commit 636509f have not been written yet. Those layouts are the databases with sha256 114b6173dec3d1a3 (``wce_top``) and b7f974d2c242d21d (``wce_position``), and the GDS files with sha256 230d56ca270c85fe and 85a0f92f6e0e6c50. The views of release 1.2, listed in the manifest of commit 64e5f9d, belong to other layouts and must not be used with release 2.0. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In the partition's views of these layouts, from its views stage, the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.872, 1.274 and 1.978 ns at the fast, typical and slow corners.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The whole sign-off run of commit 636509f wrote the views and manifest of its layouts, 24 files, and each hand-off SDC read alone gave the constraints that it was written from. Those layouts are the databases with sha256 114b6173dec3d1a3 (``wce_top``) and b7f974d2c242d21d (``wce_position``), and the GDS files with sha256 230d56ca270c85fe and 85a0f92f6e0e6c50. The views of release 1.2, listed in the manifest of commit 64e5f9d, belong to other layouts and must not be used with release 2.0. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In the partition's views of these layouts, from its views stage, the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.872, 1.274 and 1.978 ns at the fast, typical and slow corners.
 
 .. list-table::
    :header-rows: 1
@@ -479,34 +479,39 @@ On the top's GDS of the layouts of commit 636509f, with the partitions and their
      - 29.74, 31.82%
      - 25 to 70%
 
-The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. It has not been run on the layouts of commit 636509f, so the effect of the fill on them is not measured. Without the fill, the flat timing and the clock report of these layouts pass every case with these worst figures over both modes and both corners.
+The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of the whole sign-off run of commit 636509f. With the fill every case passes except the skew of test_clk in shift.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - without fill
+     - with fill
    * - setup between registers
      - +0.247 ns (func, slow)
+     - +0.184 ns (func, slow)
    * - hold between registers
      - +0.058 ns (shift, fast)
+     - +0.062 ns (shift, fast)
    * - hold at the partition's ports, on its timing model
      - +0.055 ns (shift, fast)
+     - +0.086 ns (shift, fast)
    * - clk_smp insertion delay, latest pin, slow corner
      - 3.58 ns
+     - 3.60 ns
    * - skew within clk_smp, slow corner
      - 0.27 ns
+     - 0.25 ns
    * - skew within test_clk in shift, slow corner
      - 0.59 ns
+     - 0.600 ns, over the 0.6 ns limit
 
 The skew of ``test_clk`` lies within 10 ps of the 0.6 ns limit before any fill is counted. The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` explains why the fill keeps clear of the clock wires.
 
 Known misses
 ------------
 
-On the layouts of commit 636509f the sign-off command passes every check at both levels except the record check and, at the top, the levels check. The record check fails because ``runs/signoff.csv`` holds no row yet for the configurations of release 2.0. The levels check at the top takes the partition's verdict, which the record check has made FAIL. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.123 ns setup and +0.044 ns hold at the top. The sign-off command's equivalence check proves every output, register and macro input of both routed netlists equal to the synthesized netlist. The project's checks that passed on the same layouts are the flat timing across both levels at both corners in both modes, the clock report, scan shift of both levels, the power-up reset, both floorplan checks, and the equivalence checker's proof that both routed netlists equal the RTL with ``scan_en`` at 0.
-
-These have not been run on the layouts of commit 636509f: a whole ``make signoff`` from a clean checkout, the sign-off command's release runs, the hand-off views and manifest, the clock-arrival tables, the flat timing and clock report with the fill in the extraction, the kit's antenna deck with diodes counted per layer across the partitions' edges, and the kit's full DRC deck. The points below are still open.
+One ``make signoff`` from a clean checkout of commit 636509f rebuilt both layouts to the byte and gave SIGNOFF PASS at both levels. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.123 ns setup and +0.044 ns hold at the top. Every project check of that run passed except the clock report with the GDS's fill in the extraction, in which the skew of ``test_clk`` over every sink in shift at the slow corner reads 0.600 ns against the 0.6 ns limit (0.59 ns without the fill). The block is therefore not signed off in full. The sign-off command's release runs, the kit's full DRC deck with the extra rules and the timing agreement of the flow with the sign-off command have not been run on these layouts. The points below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -518,10 +523,10 @@ These have not been run on the layouts of commit 636509f: a whole ``make signoff
      - not run. The sign-off command runs the main and density rules and leaves the extra rules out at this size. On release 1.2's GDS the full deck marked only off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout
      - no marker
    * - fill in the parasitics
-     - the delivered SPEF and the sign-off command's timing are extracted without the fill, and the flat timing with the fill as grounded metal has not been run
+     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing passes in all four cases (worst setup +0.184 ns, func, slow)
      - fill counted
    * - skew of ``test_clk`` over every sink, in shift at the slow corner
-     - 0.592 ns without fill, and not measured with it
+     - 0.592 ns without the fill, 0.600 ns with it, between ``u_resets.u_half_sync.stage1`` (3.240 ns) and the hclk register ``u_ring.g_ack_sync[2].u_ack_sync.stage1`` (3.840 ns)
      - 0.6 ns
    * - temperature of the fast corner
      - cells at -40 C, memories at -55 C (see Memories)
