@@ -511,7 +511,7 @@ The skew of ``test_clk`` lies within 10 ps of the 0.6 ns limit before any fill i
 Known misses
 ------------
 
-One ``make signoff`` from a clean checkout of commit 636509f rebuilt both layouts to the byte and gave SIGNOFF PASS at both levels. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.123 ns setup and +0.044 ns hold at the top. Every project check of that run passed except the clock report with the GDS's fill in the extraction, in which the skew of ``test_clk`` over every sink in shift at the slow corner reads 0.600 ns against the 0.6 ns limit (0.59 ns without the fill). The block is therefore not signed off in full. The sign-off command's release runs, the kit's full DRC deck with the extra rules and the timing agreement of the flow with the sign-off command have not been run on these layouts. The points below are still open.
+One ``make signoff`` from a clean checkout of commit 636509f rebuilt both layouts to the byte and gave SIGNOFF PASS at both levels. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.123 ns setup and +0.044 ns hold at the top. Every project check of that run passed except the clock report with the GDS's fill in the extraction, in which the skew of ``test_clk`` over every sink in shift at the slow corner reads 0.600 ns against the 0.6 ns limit (0.59 ns without the fill). The block is therefore not signed off in full. The sign-off command's release runs passed at both levels on these layouts. The kit's full DRC deck with the extra rules and the timing agreement of the flow with the sign-off command have not been run on these layouts. The points below are still open.
 
 .. list-table::
    :header-rows: 1

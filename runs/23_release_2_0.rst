@@ -38,7 +38,14 @@ Without the fill, as the sign-off command extracts, the same skew is 0.59 ns. Th
 Release runs
 ------------
 
-RELEASE_RUNS
+``signoff run --release`` at both levels, on the layouts of this run and with its recorded rows, each into a folder of its own at 6 threads side by side, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS wce_position_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wce_top_160: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared the run's main figures with the rows that this run recorded (16 items at each level). The release runs judge the sign-off command's own checks, so they do not see the miss of the project's clock report with the fill.
 
 Not run
 -------

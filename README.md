@@ -38,7 +38,7 @@ Every figure is from run 23, one `make signoff` from a clean checkout of commit 
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of commit 636509f (run 23), the partition with `signoff/wce_position_160.toml` and the top with `signoff/wce_top_160.toml`. Every project check of that run passed but one: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the kit's antenna deck with diodes counted per layer on the top's GDS (`make antenna-strict`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup`, `make trig-pulse`, `make scan-shift` at both levels, the clock-arrival tables and the hand-off views. The bad inputs of the project's checks (`make check-bad-inputs`) were run on the layouts of run 22, and each failed its check, except that of the timing agreement, which needs `make timing-agreement` and was not run for release 2.0.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of commit 636509f (run 23), the partition with `signoff/wce_position_160.toml` and the top with `signoff/wce_top_160.toml`. Every project check of that run passed but one, which is named below. These passed: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the kit's antenna deck with diodes counted per layer on the top's GDS (`make antenna-strict`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup`, `make trig-pulse`, `make scan-shift` at both levels, the clock-arrival tables and the hand-off views. `signoff run --release` then passed at both levels on the same layouts (30 and 31 checks). The bad inputs of the project's checks (`make check-bad-inputs`) were run on the layouts of run 22, and each failed its check, except that of the timing agreement, which needs `make timing-agreement` and was not run for release 2.0.
 
 **Not signed off.** The one miss, listed in `signoff/pending`, is the clock report with the GDS's fill in the extraction as grounded metal (`make flat-timing-fill`): the skew of `test_clk` over every sink in shift at the slow corner reads 0.600 ns and fails the 0.6 ns limit, while the same report without the fill, as the sign-off command extracts, gives 0.59 ns. The latest sinks are the hclk registers, whose tree came out 3.7 ns deep (3.1 ns in release 1.2); no fix has been made yet. Until it is, release 2.0 is not signed off in full.
 
@@ -47,7 +47,8 @@ Closed in release 2.0 (records "Speed grade of 160 MS/s" and "Release 2.0 from a
 Open and weak:
 
 - The kit's full deck, extra rules included, has not been run on the GDS of release 2.0. On release 1.2's GDS it gave 1,024 `metal1_pin_Offgrid` markers, all inside the kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout. The sign-off command runs the main rules and the density rules, and treats the kit's memories as black boxes.
-- The skew of `test_clk` over every sink in shift at the slow corner is 0.59 ns, within 10 ps of the 0.6 ns limit, and the top's worst hold slack is +0.044 ns (shift, fast), against +0.128 ns in release 1.2. Both pass.
+- Without the fill, the skew of `test_clk` over every sink in shift at the slow corner is 0.59 ns, within 10 ps of the 0.6 ns limit, and the top's worst hold slack is +0.044 ns (shift, fast), against +0.128 ns in release 1.2. Both pass. The hclk tree's 3.71 ns in func is over the plan's budget of 3.5 ns, though within the 5.1 ns limit.
+- The timing agreement of the flow with the sign-off command (`make timing-agreement`, `runs/timing_agreement.rst`) is that of release 1.x and was not redone for release 2.0.
 - Fill is drawn in the GDS only. The sign-off command's timing and the delivered SPEF are extracted from the databases, which hold no fill. Only the project's `make flat-timing-fill` counts it, as grounded metal.
 - The partition's own sign-off does not judge density: the partition has no TopMetal2, which the top draws over it, so it is judged on the top's GDS with the partitions' fill merged in (`[decks] density = false` at the partition, with that reason).
 - Mutant survivors, the same as in release 1.2: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top; at the top, lost resets on the partition's `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
