@@ -35,6 +35,29 @@ With the GDS's fill added to the extraction as grounded metal, the skew of ``tes
 
 Without the fill, as the sign-off command extracts, the same skew is 0.59 ns. The latest sinks are the hclk registers. The hclk tree came out 3.68 to 3.76 ns deep at the tree step (2.99 to 3.10 ns in release 1.2), so in shift the hclk registers see ``test_clk`` about 0.8 ns after the mean of the acquisition registers, and the trunk, which can only be made longer, has no buffer to give back. The earliest sinks are the top's clk_half reset synchronizers beside the clock root. A trial that moved early clk_half registers to later leaf nets in the ECO stage found nothing to move, since on the top's own registers they are only 0.09 ns before the mean: the spread that the flat report sees comes from the partitions' registers, which the top's session sees only through their views. The trial was set aside, and the miss stands in ``signoff/pending``.
 
+A second trial lengthened the ``test_clk`` trunk to the hclk mux from four stages to six (``trunk_stages`` in ``flow/wce_top/clock_tree.tcl``), in a build folder of its own from the same commit. The tree builder then made the hclk tree shorter, and the flow's clock report gave these figures at the slow corner. Setup slack in the flow stayed +1.128 ns and hold +0.076 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - four stages (run 23)
+     - six stages (trial)
+   * - hclk tree at the tree step
+     - 3.68 to 3.76 ns
+     - 3.44 to 3.51 ns
+   * - hclk insertion delay, func
+     - 3.71 ns
+     - 3.41 ns
+   * - test_clk skew in shift, without the fill
+     - 0.59 ns
+     - 0.47 ns
+   * - test_clk skew in shift, with the fill
+     - 0.600 ns, FAIL
+     - 0.48 ns
+
+The trial was not taken through the sign-off command or the other project checks, so the change is not in the committed flow. It is the next fix to make, followed by a whole run from a clean checkout.
+
 Release runs
 ------------
 

@@ -40,7 +40,7 @@ Every figure is from run 23, one `make signoff` from a clean checkout of commit 
 
 Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of commit 636509f (run 23), the partition with `signoff/wce_position_160.toml` and the top with `signoff/wce_top_160.toml`. Every project check of that run passed but one, which is named below. These passed: `make flat-timing` in all four cases, `make clock-report` (skew over every sink, insertion delay and crossing pairs in both modes at the slow and fast corners), the equivalence of both routed netlists to their RTL (`make equivalence-final`), the kit's antenna deck with diodes counted per layer on the top's GDS (`make antenna-strict`), `make check-floorplan` at both levels, `make divider-sim`, `make reset-xcheck`, `make reset-powerup`, `make trig-pulse`, `make scan-shift` at both levels, the clock-arrival tables and the hand-off views. `signoff run --release` then passed at both levels on the same layouts (30 and 31 checks). The bad inputs of the project's checks (`make check-bad-inputs`) were run on the layouts of run 22, and each failed its check, except that of the timing agreement, which needs `make timing-agreement` and was not run for release 2.0.
 
-**Not signed off.** The one miss, listed in `signoff/pending`, is the clock report with the GDS's fill in the extraction as grounded metal (`make flat-timing-fill`): the skew of `test_clk` over every sink in shift at the slow corner reads 0.600 ns and fails the 0.6 ns limit, while the same report without the fill, as the sign-off command extracts, gives 0.59 ns. The latest sinks are the hclk registers, whose tree came out 3.7 ns deep (3.1 ns in release 1.2); no fix has been made yet. Until it is, release 2.0 is not signed off in full.
+**Not signed off.** The one miss, listed in `signoff/pending`, is the clock report with the GDS's fill in the extraction as grounded metal (`make flat-timing-fill`): the skew of `test_clk` over every sink in shift at the slow corner reads 0.600 ns and fails the 0.6 ns limit, while the same report without the fill, as the sign-off command extracts, gives 0.59 ns. The latest sinks are the hclk registers, whose tree came out 3.7 ns deep (3.1 ns in release 1.2). A trial with a `test_clk` trunk of six stages instead of four made the hclk tree 0.3 ns shorter and gave 0.48 ns with the fill, but it has not been through the sign-off command or a clean run, so the committed flow keeps four stages. Until that fix is signed off, release 2.0 is not signed off in full.
 
 Closed in release 2.0 (records "Speed grade of 160 MS/s" and "Release 2.0 from a clean checkout" in `runs/`): the sources carry release 1.2's two-cycle `trig` pulse, which release 1.2 made as a functional ECO, and the new ID; the bench has been held fixed since (commit 9516c37). The constraints take the new periods with 3% setup uncertainty on each acquisition clock, the scan ports' functional budgets of 2.5 ns, and hclk crossing bounds derived again within one clk_smp or clk_half period. Both levels close with the RTL of release 1.2: no datapath was restructured, so the mutant draw is that of release 1.2. The partition keeps the outline of release 1.2 at a fixed core width, and the top places its pins from a table written from release 1.2's final DEF.
 
