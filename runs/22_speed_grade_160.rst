@@ -8,7 +8,7 @@ The constraints then took the new periods, 3% setup uncertainty on each acquisit
 RTL left as in release 1.2
 --------------------------
 
-The plan expected the partition's worst path of release 1.2, ``u_config.gain[15]`` into ``u_correction.product_high[23]`` (+0.58 ns at 7.143 ns), to miss 6.25 ns by about 0.3 ns before repair, and the fit's shared multiplier, divider and CORDIC to lose 3.6 ns of clk_qtr period. Synthesis alone agreed in direction: its estimate was -1.45 ns on the partition's energy accumulator and -1.75 ns on the fit's CORDIC (``u_fit.u_roots.rotation[3]`` into ``u_fit.u_roots.x[25]``). Placement did not. With the flow's buffering and sizing, and the partition in its final outline, the first builds read:
+By its slack at 7.143 ns, the partition's worst path of release 1.2, ``u_config.gain[15]`` into ``u_correction.product_high[23]`` (+0.58 ns), would miss 6.25 ns by about 0.3 ns before repair, and the fit's shared multiplier, divider and CORDIC lose 3.6 ns of clk_qtr period. Synthesis alone agreed in direction: its estimate was -1.45 ns on the partition's energy accumulator and -1.75 ns on the fit's CORDIC (``u_fit.u_roots.rotation[3]`` into ``u_fit.u_roots.x[25]``). Placement did not. With the flow's buffering and sizing, and the partition in its final outline, the first builds read:
 
 .. list-table::
    :header-rows: 1
