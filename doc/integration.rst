@@ -10,7 +10,7 @@ Release 2.0 is the design of release 1.2 closed again for 160 MS/s. It keeps the
 
 * ``clk_smp`` runs at 160 MHz (6.25 ns), clk_half at 12.5 ns and clk_qtr at 25 ns. hclk (20 ns) and ``test_clk`` (40 ns) are unchanged. The setup uncertainty is still 3% of each period, now 0.1875, 0.375 and 0.75 ns.
 * ``trig[P]`` is high for two clk_smp cycles as in release 1.2, which is now 12.5 ns.
-* ID reads 0x5743_4503. Bits 7:0 give the layout revision, 0x03, and tell release 2.0 from release 1.2. Revision 0x03 is signed off at 160 MS/s, and revision 0x02 (release 1.2, ID 0x5743_4502) at 140 MS/s only, so host software must not run a part that reads 0x02 at 160 MS/s.
+* ID reads 0x5743_4503. Bits 7:0 give the layout revision, 0x03, and tell release 2.0 from release 1.2. Revision 0x03 is the layout closed for 160 MS/s (see Known misses), and revision 0x02 (release 1.2, ID 0x5743_4502) at 140 MS/s only, so host software must not run a part that reads 0x02 at 160 MS/s.
 * The func budgets of the scan ports on clk_smp are 2.5 ns, 40% of the new period. Every other port budget keeps its value in ns (see Port budgets).
 * The bounds on the hclk crossings are derived again from the new periods. Configuration and arm into a partition are bounded at 3.5 ns in the top and 2.5 ns inside the partition, within one clk_smp period. The ring request and address are bounded at 6.0 ns in the top and 6.0 ns inside the partition, and status and the ring reply into the hclk synchronizers at 12.0 ns, each within one clk_half period. These bounds lie inside the block and are left out of its timing models.
 
