@@ -119,57 +119,85 @@ PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/6_final.def))
 $(eval $(call stamp,picture,$(PICTURE_DEF) flow/picture.tcl,))
 
 # synthesis
-$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+$(BUILD)/1_synth.v: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	@rm -f $@
 	@mkdir -p $(LOGS) $(REPORTS)
 	TOP=$(TOP) SOURCES="$(SOURCES)" BLACKBOXES="$(BLACKBOXES)" SDC_DIR=/opt/signoff \
 	LIBS="$(SYNTHESIS_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(SYNTHESIS_LEFS)" DONT_USE="$(SYNTHESIS_DONT_USE)" \
-	STAGES=$(BUILD)/synth_stages NETLIST=$@ \
+	STAGES=$(BUILD)/synth_stages NETLIST=$(BUILD)/1_synth.v \
 	$(SYNTHESIS_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -40 $(LOGS)/1_synth.log; exit 1; }
-	python3 scripts/cell_counts.py $@ $(SYNTHESIS_LIBS) > $(REPORTS)/synth_counts.rpt
+	python3 scripts/cell_counts.py $(BUILD)/1_synth.v $(SYNTHESIS_LIBS) > $(REPORTS)/synth_counts.rpt
 	@cat $(REPORTS)/synth_counts.rpt $(REPORTS)/synth_wns.rpt $(REPORTS)/synth_tns.rpt
+	@cp $< $@
 
 # layout stages, each from the database of the one before
+# A stage, synthesis included, counts as done only when its recipe has
+# ended: its record of inputs is copied to a .done file as the last step, so
+# a stage that is stopped after it wrote its database runs again.
+# a test sets STAGE_WRAPPER to stop make once a stage has written its database
 define layout_stage
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(1) $(ROUTER_RUN) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -40 $(LOGS)/$(3).log; exit 1; }
+	$(1) $(STAGE_WRAPPER) $(ROUTER_RUN) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -40 $(LOGS)/$(3).log; exit 1; }
 endef
 
-$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	@rm -f $@
 	$(call layout_stage,NETLIST=$(BUILD)/1_synth.v,flow/floorplan.tcl,2_floorplan)
+	@cp $< $@
 
-$(BUILD)/3_place.odb: $(STAMPS)/place.sha
+$(BUILD)/3_place.odb: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	@rm -f $@
 	$(call layout_stage,INPUT_DB=$(BUILD)/2_floorplan.odb,flow/place.tcl,3_place)
 	@cat $(REPORTS)/3_place_slack.rpt
+	@cp $< $@
 
-$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	@rm -f $@
 	$(call layout_stage,INPUT_DB=$(BUILD)/3_place.odb,flow/cts.tcl,4_cts)
-	$(foreach sdc,$(HOLD_MODE_SDCS),$(call layout_stage,INPUT_DB=$@ OUTPUT_DB=$@ CLOCK_TREE_BUILT=1 SDC=$(sdc),flow/hold_modes.tcl,4_cts_$(basename $(notdir $(sdc))))$(newline))
+	$(foreach sdc,$(HOLD_MODE_SDCS),$(call layout_stage,INPUT_DB=$(BUILD)/4_cts.odb OUTPUT_DB=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1 SDC=$(sdc),flow/hold_modes.tcl,4_cts_$(basename $(notdir $(sdc))))$(newline))
+	@cp $< $@
 
-$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+$(BUILD)/5_route.odb: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	@rm -f $@
 	$(call layout_stage,INPUT_DB=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1,flow/route.tcl,5_route)
+	@cp $< $@
 
 # the last changes on the routed database, routed again incrementally
-$(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	@rm -f $@
 	$(call layout_stage,INPUT_DB=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1,flow/eco.tcl,5_eco)
 	@cat $(REPORTS)/5_eco_before.rpt $(REPORTS)/5_eco_after.rpt
+	@cp $< $@
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(STAMPS)/finish.sha
+$(BUILD)/6_final.gds: $(STAMPS)/finish.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.sha
+	@rm -f $@
 	$(call layout_stage,INPUT_DB=$(FINISH_INPUT) CLOCK_TREE_BUILT=1,flow/finish.tcl,6_final)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_merged.gds --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(LOGS)/6_merge_gds.log 2>&1 || { tail -20 $(LOGS)/6_merge_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_merge_gds.log
-	$(PYTHON_EXE) flow/fill_gds.py $(BUILD)/6_merged.gds $@ --clock-wires $(BUILD)/6_clock_wires.txt --blocks '$(subst $(space),' ',$(FILL_BLOCKS))' > $(LOGS)/6_fill_gds.log 2>&1 || { tail -20 $(LOGS)/6_fill_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/fill_gds.py $(BUILD)/6_merged.gds $(BUILD)/6_final.gds --clock-wires $(BUILD)/6_clock_wires.txt --blocks '$(subst $(space),' ',$(FILL_BLOCKS))' > $(LOGS)/6_fill_gds.log 2>&1 || { tail -20 $(LOGS)/6_fill_gds.log; exit 1; }
 	@cat $(LOGS)/6_fill_gds.log
+	@cp $< $@
 
 # timing views, one corner a session, from constraints without driving cells
 VIEW_SDC := $(BUILD)/views/$(LEVEL)_views.sdc
-$(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views.sha
-	@mkdir -p $(@D)
+$(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views.done
+$(STAMPS)/views.done: $(STAMPS)/views.sha
+	@rm -f $@
+	@mkdir -p $(BUILD)/views
 	python3 flow/view_sdc.py $(SDC) > $(VIEW_SDC)
 	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 SDC=$(VIEW_SDC) VIEW_CORNER=fast VIEW_NAME=fast_1p32V_m40C CORNERS=fast,flow/views.tcl,7_views_fast)
 	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 SDC=$(VIEW_SDC) VIEW_CORNER=typ VIEW_NAME=typ_1p20V_25C CORNERS=typ,flow/views.tcl,7_views_typ)
 	$(call layout_stage,INPUT_DB=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 SDC=$(VIEW_SDC) VIEW_CORNER=slow VIEW_NAME=slow_1p08V_125C CORNERS=slow,flow/views.tcl,7_views_slow)
+	@cp $< $@
 
 $(BUILD)/$(LEVEL).png: $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$@ \
@@ -273,6 +301,7 @@ check-bad-inputs:
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/fill_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/trig_pulse_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/bench_id_bad_input.sh
+	tests/scripts/stage_stop_bad_input.sh
 
 # bad input of the antenna check, which needs the top's GDS
 .PHONY: check-antenna-bad-input
