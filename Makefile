@@ -302,6 +302,15 @@ check-bad-inputs:
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/trig_pulse_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/bench_id_bad_input.sh
 	tests/scripts/stage_stop_bad_input.sh
+	tests/scripts/pins_bad_input.sh
+
+# the top's die and pins in its final DEF and hand-off abstract, against the
+# table that placed them
+PINS_DEF ?= build/wce_top/6_final.def
+PINS_LEF ?= build/handoff/wce_top/wce_top.lef
+.PHONY: check-pins
+check-pins:
+	python3 scripts/check_pins.py --table flow/wce_top/pin_table.tcl --def $(PINS_DEF) --lef $(PINS_LEF) --macro wce_top
 
 # bad input of the antenna check, which needs the top's GDS
 .PHONY: check-antenna-bad-input
@@ -366,6 +375,7 @@ signoff:
 	$(MAKE) antenna-strict || failed="$$failed antenna-strict"; \
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) check-pins || failed="$$failed check-pins"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # flat timing and the clock report

@@ -10,6 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 # the bus and the result stream around it, and the test ports at the south
 # end.
 source flow/wce_top/pin_table.tcl
+foreach pin $pin_table {
+  lassign $pin name direction layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0 } {
