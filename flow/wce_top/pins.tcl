@@ -33,12 +33,21 @@ proc place_beside { port names } {
   set bterm [$block findBTerm $port]
   set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set east [expr { [$pin xMin] > [$core xMax] / 2 }]
+  # The partitions and macros split each row into segments, so the segment
+  # nearest the pin's edge is taken, not the first at the pin's height.
   set row_found {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if { [$box yMin] <= $pin_y && $pin_y < [$box yMax] } {
+    if { [$box yMin] > $pin_y || $pin_y >= [$box yMax] } {
+      continue
+    }
+    if { $row_found eq "" } {
       set row_found $row
-      break
+    } elseif { $east && [$box xMax] > [[$row_found getBBox] xMax] } {
+      set row_found $row
+    } elseif { !$east && [$box xMin] < [[$row_found getBBox] xMin] } {
+      set row_found $row
     }
   }
   if { $row_found eq "" } {
@@ -47,7 +56,9 @@ proc place_beside { port names } {
   set box [$row_found getBBox]
   set site [[$row_found getSite] getWidth]
   set gap [expr { 4 * $site }]
-  if { [$pin xMin] > [$core xMax] / 2 } {
+  puts [format "pins: %s beside %s, in %s from %.1f to %.1f um" $names $port [$row_found getName] \
+    [expr { [$box xMin] / 1000.0 }] [expr { [$box xMax] / 1000.0 }]]
+  if { $east } {
     set x [expr { [$box xMax] - $gap }]
     set step -1
   } else {
