@@ -2,10 +2,9 @@
 # usage: tests/scripts/reset_powerup_bad_input.sh, from the repository root
 # POWERUP_RUN holds the simulator's command, as for the check itself. The
 # RTL stands in for the netlists: its registers clear only on the reset's
-# falling edge, which a reset that is low from the start never has, so some
-# random start states present records before anything is armed. At a clk_smp
-# of 6.25 ns one start state in 64 does (seed 38), against one in 4 at
-# 7.143 ns, so the run takes 64.
+# falling edge, which a reset that is low from the start never has. The check
+# runs its own list of start states on it, and its directed start states
+# present records before anything is armed.
 set -u -o pipefail
 
 folder=build/scripts/reset_powerup_bad
@@ -13,7 +12,7 @@ rm -rf $folder
 mkdir -p $folder
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/wce_top_160.json)
 
-POWERUP_FOLDER=$folder/run POWERUP_SEEDS=64 POWERUP_JOBS=4 scripts/reset_powerup "${sources[@]}" | tee $folder/run.log
+POWERUP_FOLDER=$folder/run POWERUP_JOBS=4 scripts/reset_powerup "${sources[@]}" | tee $folder/run.log
 if [ ${PIPESTATUS[0]} -ne 0 ] && grep -q 'samples with res_valid high: [1-9]' $folder/run.log; then
   echo "reset powerup bad input: PASS (the check failed on records before any arm)"
   exit 0
