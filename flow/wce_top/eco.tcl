@@ -19,13 +19,19 @@ proc mean { values } {
 # Manhattan distance between two cells, in microns
 # A branch point farther than 100 um would reach the register through a long
 # wire and slow its clock edge past the 150 ps limit, as a buffer of the
-# smallest drive did over 265 um.
+# smallest drive did over 265 um. A buffer of drive 8 or 16 may reach 250 um,
+# which the two chain entry registers at the south end need.
 proc reach { first second } {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
   return [expr { (abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
-set reach_limit 100.0
+proc reach_limit { driver } {
+  if { [regexp {^sg13g2_buf_(8|16)$} [[$driver getMaster] getName]] } {
+    return 250.0
+  }
+  return 100.0
+}
 
 proc pin_of { iterm } {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -74,7 +80,7 @@ foreach inst [$block getInsts] {
       break
     }
     set estimate [expr { $arrival - $leaf_arrival + [rise_arrival [pin_of $driver]] }]
-    if { abs($estimate - $target) < $best_error && [reach $inst [$driver getInst]] <= $reach_limit } {
+    if { abs($estimate - $target) < $best_error && [reach $inst [$driver getInst]] <= [reach_limit [$driver getInst]] } {
       set best [$input getNet]
       set best_error [expr { abs($estimate - $target) }]
     }
