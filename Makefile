@@ -304,6 +304,32 @@ check-bad-inputs:
 	tests/scripts/stage_stop_bad_input.sh
 	tests/scripts/pins_bad_input.sh
 
+# the kit's full rule deck, extra and density rules included, on the top's GDS
+# with the partitions merged in; markers may stand only inside the kit's own
+# memory layouts
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_GDS ?= build/wce_top/6_final.gds
+KIT_DRC_DIR ?= build/kit_drc
+KIT_DRC_PARTS ?= 4
+.PHONY: kit-drc check-kit-drc-bad-input
+kit-drc:
+	rm -rf $(KIT_DRC_DIR) && mkdir -p $(KIT_DRC_DIR)
+	cp $(KIT_DRC_GDS) $(KIT_DRC_DIR)/wce_top.gds
+	sha256sum $(KIT_DRC_GDS) | tee $(KIT_DRC_DIR)/gds.sha
+	cd $(KIT_DRC_DIR) && timeout 21600 $(PYTHON_EXE) $(KIT_DRC) --path=wce_top.gds --topcell=wce_top --mp=$(KIT_DRC_PARTS) \
+	  --density_thr=2 --run_dir=run > drc.log 2>&1 || { tail -20 drc.log; echo "kit_drc: FAIL (the deck stopped)"; exit 1; }
+	$(PYTHON_EXE) scripts/kit_drc_report.py $(KIT_DRC_DIR)/run $(KIT_DRC_DIR)/drc.log $(KIT_DRC_DIR)/wce_top.gds | tee $(KIT_DRC_DIR)/summary.txt
+
+check-kit-drc-bad-input:
+	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/kit_drc_bad_input.sh $(KIT_DRC_DIR)
+
+# levels of a clock tree below its root cell, with arrival and place
+LEVELS_DB ?= $(BUILD)/4_cts.odb
+LEVELS_ROOT ?= u_clocks.u_hclk_mux.u_mux
+.PHONY: clock-tree-levels
+clock-tree-levels:
+	INPUT_DB=$(LEVELS_DB) ROOT_INST=$(LEVELS_ROOT) CLOCK_TREE_BUILT=1 $(ROUTER_RUN) scripts/clock_tree_levels.tcl | grep '^level'
+
 # the top's die and pins in its final DEF and hand-off abstract, against the
 # table that placed them
 PINS_DEF ?= build/wce_top/6_final.def
