@@ -118,7 +118,7 @@ Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-ti
 
 The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk synchronizer, so no host access reaches acquisition logic that is still in reset. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
 
-A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset. The testbench therefore starts both resets high and asserts them after 300 ns of running clocks, so that every reset synchronizer has shifted in ones and every internal reset net falls with the ports. From random starts the design is then cleared in every run, and the design itself was not changed for it. The argument is also simulated at gate level, where the kit's cell models clear while their reset is low: ``make reset-powerup`` starts the routed netlists from random register values with both resets low from time 0, and requires STATUS ready and no record or trigger before anything is armed.
+A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset. The testbench therefore starts both resets high and asserts them after 300 ns of running clocks, so that every reset synchronizer has shifted in ones and every internal reset net falls with the ports. From random starts the design is then cleared in every run, and the design itself was not changed for it. The argument is also simulated at gate level, where the kit's cell models clear while their reset is low: ``make reset-powerup`` starts the routed netlists with both resets low from time 0, from 22 random start states and from 2 directed ones, and requires STATUS ready and no record or trigger before anything is armed. The directed states hold the host reset low with its synchronizer's output low, leave the result FIFO's write-side reset synchronizer released, stop the divider so that clk_qtr has no edge before the host reset is released, and set the FIFO's write pointer to one record and to a full FIFO. On the RTL, where those registers keep their start values, both states let stale records out.
 
 Data flow and pipeline
 ----------------------
@@ -257,7 +257,7 @@ Inside a partition, clk_smp registers feed clk_half registers and back. The part
 Clock distribution and budget
 -----------------------------
 
-The divider and clock muxes sit at the clk_smp pin at the west edge, mid-height. A spine runs north and south in the west strip to each partition's clock pins and to the port registers. A branch runs east along the channel between ``u_position1`` and ``u_position2`` to the top's clk_half and clk_qtr logic. Every top register of an acquisition domain sits at that domain's common leaf latency, and only the divider registers are clocked at the root. hclk has its own tree in the east region. In ``shift``, ``test_clk`` reaches the hclk mux through a buffered trunk along the same channel, and the hclk tree is short enough that its registers then arrive with the acquisition registers.
+The divider and clock muxes sit at the clk_smp pin at the west edge, mid-height. A spine runs north and south in the west strip to each partition's clock pins and to the port registers. A branch runs east along the channel between ``u_position1`` and ``u_position2`` to the top's clk_half and clk_qtr logic. Every top register of an acquisition domain sits at that domain's common leaf latency, and only the divider registers are clocked at the root. The hclk mux sits beside the hclk pin at the east edge, and hclk has its own tree in the east region. In ``shift``, ``test_clk`` reaches the hclk mux through a buffered trunk along the same channel, and the hclk tree is short enough that its registers then arrive with the acquisition registers.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ The divider and clock muxes sit at the clk_smp pin at the west edge, mid-height.
 
 Skew and insertion delay are measured flat across the levels, in both modes and at the slow and fast corners, by the project's own script, which also writes the report of clock arrival at every inter-domain register. Skew is the latest minus the earliest arrival over every register and memory clock pin of a clock, both levels together. The divider's registers, which are clocked at the root by design, are listed apart. The kit's memories have fast views at -55 C only, so the fast corner combines -40 C cells with -55 C memories.
 
-The tree builder balances the top's registers with the partitions' registers through their views, but the registers that enter and leave the partitions' chains stand alone beside the partitions' east pins, far from any other clk_smp register of the top, and were reached up to 0.6 ns late. Each is therefore moved along its own branch to the net whose arrival comes nearest the mean of the top's clk_smp registers, once after the tree on estimated wires and again in the ECO stage on extracted wires. The ``test_clk`` trunk has four stages, shorter than the hclk tree needs, and the ECO stage adds buffers beside the hclk mux while each brings the mean ``test_clk`` arrival at the hclk registers closer to that at the acquisition registers.
+The tree builder balances the top's registers with the partitions' registers through their views, but the registers that enter and leave the partitions' chains stand alone beside the partitions' east pins, far from any other clk_smp register of the top, and were reached up to 0.6 ns late. Each is therefore moved up its own branch to the net whose arrival comes nearest the mean of the top's clk_smp registers, once after the tree on estimated wires and again in the ECO stage on extracted wires. A branch point may lie up to 100 um from the register, or 250 um where it is a buffer of drive 8 or 16, so that the clock edge stays within the slew limit. The ``test_clk`` trunk has four stages, shorter than the hclk tree needs, and buffers are added beside the hclk mux after the tree and again in the ECO stage, while each brings the mean ``test_clk`` arrival at the hclk registers closer to that at the acquisition registers.
 
 Floorplan
 ---------
