@@ -182,7 +182,7 @@ The layouts that first gave SIGNOFF PASS at both levels were checked flat across
 Speed grade of 160 MS/s
 -----------------------
 
-The section of the plan on the 160 MS/s grade was reviewed against the released design, its constraints, bench, documents, worst paths and memory timing views. G7 and G8 were found by the first runs of the grade.
+The section of the plan on the 160 MS/s grade was reviewed against the released design, its constraints, bench, documents, worst paths and memory timing views. G7 and G8 were found by the first runs of the grade, and G9 by its first clean run.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,8 @@ The section of the plan on the 160 MS/s grade was reviewed against the released 
      - serious
      - Every signal pin of the top takes the layer, place and size that it had in release 1.2, from a table written from that layout's final DEF by ``scripts/pin_table.py``.
      - the grid check in the top's floorplan stage, and the sign-off grid check
+   * - G9
+     - The hclk root mux took the first row segment at the hclk pin's height, the 30 um strip at the west edge, in release 1.2 as in the grade. hclk crossed the die to it and the tree builder carried it back east, so the hclk tree was 3.7 ns deep against its budget of 3.5 ns, and in shift the hclk registers set a ``test_clk`` skew of 0.600 ns with the fill.
+     - serious
+     - The mux takes the row segment nearest the pin's edge, and a chain end register may move to a branch buffer of drive 8 or 16 up to 250 um away.
+     - the clock report with and without the fill (runs, "hclk root at the east edge" and "Release 2.0 signed off")
