@@ -49,7 +49,7 @@ So a longer trunk did not make the hclk tree shorter as such. Six stages happene
 Fix
 ---
 
-The mux now goes into the row segment nearest the hclk pin's edge (``flow/wce_top/pins.tcl``), at x = 2,338 um. The chain is gone, and the trunk runs along the channel to the mux, as the clock plan has it. hclk at its registers fell to 1.78 to 1.92 ns at the tree step. The trunk is now long enough, so the clock tree script adds one buffer at the mux, and the ECO stage adds four more, until the two means meet in shift.
+The mux now goes into the row segment nearest the hclk pin's edge (``flow/wce_top/pins.tcl``), at x = 2,338 um. The chain is gone, and the trunk runs along the channel to the mux, as the clock plan has it. hclk at its registers fell to 1.78 to 1.92 ns at the tree step. The hclk tree is now shorter than the acquisition trees by more than the trunk takes, so the clock tree script adds one buffer beside the mux, and the ECO stage four more, until the two means meet in shift.
 
 That move also made the clk_smp tree faster (the mean of the top's clk_smp registers at the tree step fell from 3.64 to 3.28 ns), but the two chain entry registers at the south end (``scan_entry_6`` and ``scan_entry_7``) could not follow. Their only branch point within the 100 um reach was their own leaf, a buffer of drive 1 fed over 220 um, so they stayed at 3.46 ns against a target of 3.28 ns. They became the latest clk_smp sinks, and clk_smp skew rose to 0.47 ns. The reach limit was set by a buffer of the smallest drive, so a branch buffer of drive 8 or 16 may now serve a chain end register up to 250 um away, in the clock tree script and in the ECO stage. Both registers now hang on the drive 8 buffer of their branch at 3.30 to 3.31 ns.
 
@@ -84,4 +84,4 @@ Flow clock report, slow corner, on each layout (``make clock-report``, and with 
      - +1.439 / +0.080
      - +1.366 / +0.072
 
-The earliest ``test_clk`` sinks are now the memory clock pins of ``u_bank3``, and the latest the partitions' clk_half registers. The pending row of the fill clock report was removed with the fix.
+The last column is the layout of run 25 (top DEF ``ba8bb530137190d4``), which the clean run of the fix rebuilt to the byte. The earliest ``test_clk`` sinks are now the memory clock pins of ``u_bank3``, and the latest the partitions' clk_half registers. The pending row of the fill clock report was removed with the fix, and run 25 passed that check. The fix widened one figure: clk_half against clk_smp at the crossing registers of ``u_position0`` went from 0.30 to 0.54 ns (limit 0.6 ns, plan 0.45 ns), which the record "Release 2.0 signed off" lists.
