@@ -306,7 +306,9 @@ check-bad-inputs:
 
 # the kit's full rule deck, extra and density rules included, on the top's GDS
 # with the partitions merged in; markers may stand only inside the kit's own
-# memory layouts
+# memory layouts. The deck exits non-zero whenever it finds a marker, so the
+# report judges the markers, and a deck that stopped early leaves no end line
+# in its log, which fails the report.
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_DRC_GDS ?= build/wce_top/6_final.gds
 KIT_DRC_DIR ?= build/kit_drc
@@ -316,8 +318,8 @@ kit-drc:
 	rm -rf $(KIT_DRC_DIR) && mkdir -p $(KIT_DRC_DIR)
 	cp $(KIT_DRC_GDS) $(KIT_DRC_DIR)/wce_top.gds
 	sha256sum $(KIT_DRC_GDS) | tee $(KIT_DRC_DIR)/gds.sha
-	cd $(KIT_DRC_DIR) && timeout 21600 $(PYTHON_EXE) $(KIT_DRC) --path=wce_top.gds --topcell=wce_top --mp=$(KIT_DRC_PARTS) \
-	  --density_thr=2 --run_dir=run > drc.log 2>&1 || { tail -20 drc.log; echo "kit_drc: FAIL (the deck stopped)"; exit 1; }
+	cd $(KIT_DRC_DIR) && { timeout 21600 $(PYTHON_EXE) $(KIT_DRC) --path=wce_top.gds --topcell=wce_top --mp=$(KIT_DRC_PARTS) \
+	  --density_thr=2 --run_dir=run > drc.log 2>&1; echo "deck exit $$?" | tee deck.status; }
 	$(PYTHON_EXE) scripts/kit_drc_report.py $(KIT_DRC_DIR)/run $(KIT_DRC_DIR)/drc.log $(KIT_DRC_DIR)/wce_top.gds | tee $(KIT_DRC_DIR)/summary.txt
 
 check-kit-drc-bad-input:
