@@ -12,18 +12,19 @@ Release 2.0 is the design of release 1.2 closed again for 160 MS/s. It keeps the
 * ``trig[P]`` is high for two clk_smp cycles as in release 1.2, which is now 12.5 ns.
 * ID reads 0x5743_4503. Bits 7:0 give the layout revision, 0x03, and tell release 2.0 from release 1.2. Revision 0x03 is the layout closed for 160 MS/s (see Known misses), and revision 0x02 (release 1.2, ID 0x5743_4502) at 140 MS/s only, so host software must not run a part that reads 0x02 at 160 MS/s.
 * The func budgets of the scan ports on clk_smp are 2.5 ns, 40% of the new period. Every other port budget keeps its value in ns (see Port budgets).
+* The hclk root mux sits beside the hclk pin at the east edge. In release 1.2 it sat at the west edge beside ``clk_smp``, and hclk crossed the die twice. The mean hclk arrival at the top's registers is now 1.87 ns at the slow corner, against 3.1 ns in release 1.2, and that of clk_smp 2.96 ns, so the chip's trees must be balanced against the figures of these notes (see Clocks).
 * The bounds on the hclk crossings are derived again from the new periods. Configuration and arm into a partition are bounded at 3.5 ns in the top and 2.5 ns inside the partition, within one clk_smp period. The ring request and address are bounded at 6.0 ns in the top and 6.0 ns inside the partition, and status and the ring reply into the hclk synchronizers at 12.0 ns, each within one clk_half period. These bounds lie inside the block and are left out of its timing models.
 
-The two-cycle trigger pulse of release 1.2, made there as a functional ECO on the routed top of release 1.1, is now part of the RTL, and release 2.0 has no ECO. Both levels are fresh layouts, placed and routed from their synthesized netlists. Every signal pin of the top is placed from a table written from the final DEF of release 1.2 and keeps its layer, place and size, and the partitions, the memories and the TopMetal2 supply straps keep their places as well. The cells, wires, clock trees and scan order inside the outline are new, so the views, timing models, parasitics and scan patterns of release 1.2 do not apply to release 2.0. Every figure in these notes is taken from the layouts of commit 636509f unless it names another layout.
+The two-cycle trigger pulse of release 1.2, made there as a functional ECO on the routed top of release 1.1, is now part of the RTL, and release 2.0 has no ECO. Both levels are fresh layouts, placed and routed from their synthesized netlists. Every signal pin of the top is placed from a table written from the final DEF of release 1.2 and keeps its layer, place and size, and the partitions, the memories and the TopMetal2 supply straps keep their places as well. The cells, wires, clock trees and scan order inside the outline are new, so the views, timing models, parasitics and scan patterns of release 1.2 do not apply to release 2.0. Every figure in these notes is taken from the layouts of commit 161c2be, which its whole sign-off run built from a clean checkout (run 25), unless it names another layout.
 
 Release 1.2 is rebuilt and signed off from its own commit, 64e5f9d, and its integration notes are those of that commit.
 
 Outline and pins
 ----------------
 
-The die is 2,573.28 um wide and 3,315.06 um tall (8.53 mm2), as the specification's floorplan as built gives it and as the top's final DEF of the layouts of commit 636509f has it. The partitions are stacked with ``u_position0`` at the north, each 1,603.2 by 778.68 um at a pitch of 816.48 um. Mid-height is at y = 1,657.53 um from the south edge.
+The die is 2,573.28 um wide and 3,315.06 um tall (8.53 mm2), as the specification's floorplan as built gives it and as the top's final DEF of the layouts of commit 161c2be has it. The partitions are stacked with ``u_position0`` at the north, each 1,603.2 by 778.68 um at a pitch of 816.48 um. Mid-height is at y = 1,657.53 um from the south edge.
 
-Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at least 20 um from a corner. In release 1.2 the flow placed each group within a range of the edge. Release 2.0 places every pin from a table written from the final DEF of release 1.2, so the pins still meet those ranges. The table gives the range and the span of the pin centres in the top's final DEF of the layouts of commit 636509f, with y measured from the south edge. In that DEF each of the 352 signal pins, and each shape of the VDD and VSS pins, has the same layer, place and size as in the final DEF of the top of release 1.2, so every span equals that of release 1.2.
+Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at least 20 um from a corner. In release 1.2 the flow placed each group within a range of the edge. Release 2.0 places every pin from a table written from the final DEF of release 1.2, so the pins still meet those ranges. The table gives the range and the span of the pin centres in the top's final DEF of the layouts of commit 161c2be, with y measured from the south edge. In that DEF each of the 352 signal pins, and each shape of the VDD and VSS pins, has the same layer, place and size as in the final DEF of the top of release 1.2, so every span equals that of release 1.2. ``make check-pins``, part of ``make signoff``, holds the die and every signal pin's name, direction, layer and rectangle in the final DEF and in the hand-off abstract to the pin table.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +96,7 @@ Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at leas
      -
      - TopMetal2
 
-The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEF of release 1.1 (the whole sign-off run of commit 8168cc3) and has not been drawn again for release 2.0. The outline, the places of the partitions and memories, the signal pins and the TopMetal2 straps in the top's final DEF of the layouts of commit 636509f are the same as in that DEF, so the picture holds for release 2.0.
+The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEFs of the layouts of commit 161c2be.
 
 .. image:: images/wce_top_pins.png
    :alt: outline of wce_top with partitions, memories, signal pins by function and the TopMetal2 supply straps, from the final DEF of release 1.1, whose outline, pins, macro places and straps release 2.0 keeps
@@ -127,7 +128,7 @@ Clocks
      - shift
      - every register, through a clock mux at each of the four roots
 
-The insertion delay from each clock pin to the registers is budgeted at 4.5 ns at the slow corner for the acquisition clocks and for ``test_clk``, and at 3.5 ns for hclk, against a limit of 5.1 ns. The project's clock report of the layouts of commit 636509f gives these insertion delays over every register and memory clock pin of both levels, in ns, without derates. The divider's two registers, which are clocked at the clk_smp root by design (0.35 ns at the slow corner), are left out.
+The insertion delay from each clock pin to the registers is budgeted at 4.5 ns at the slow corner for the acquisition clocks and for ``test_clk``, and at 3.5 ns for hclk, against a limit of 5.1 ns. The project's clock report of the layouts of commit 161c2be gives these insertion delays over every register and memory clock pin of both levels, in ns, without derates. The divider's two registers, which are clocked at the clk_smp root by design (0.42 ns at the slow corner), are left out.
 
 .. list-table::
    :header-rows: 1
@@ -138,26 +139,26 @@ The insertion delay from each clock pin to the registers is budgeted at 4.5 ns a
      - fast, min / mean / max
    * - ``clk_smp``
      - clk_smp
-     - 3.316 / 3.441 / 3.583
-     - 1.392 / 1.526 / 1.549
+     - 3.002 / 3.070 / 3.330
+     - 1.194 / 1.297 / 1.329
    * - ``clk_smp``
      - clk_half
-     - 3.337 / 3.620 / 3.714
-     - 1.408 / 1.553 / 1.580
+     - 3.121 / 3.477 / 3.566
+     - 1.335 / 1.491 / 1.520
    * - ``clk_smp``
      - clk_qtr
-     - 3.413 / 3.467 / 3.521
-     - 1.471 / 1.492 / 1.518
+     - 3.091 / 3.160 / 3.234
+     - 1.297 / 1.326 / 1.349
    * - ``hclk``
      - hclk
-     - 3.597 / 3.657 / 3.712
-     - 1.556 / 1.587 / 1.614
+     - 1.868 / 1.937 / 2.031
+     - 0.764 / 0.810 / 0.840
    * - ``test_clk``
      - every register, in shift
-     - 3.203 / 3.471 / 3.794
-     - 1.350 / 1.495 / 1.607
+     - 2.971 / 3.253 / 3.445
+     - 1.201 / 1.386 / 1.468
 
-Every insertion delay is within the limit. The hclk tree's latest pin, at 3.71 ns, lies 0.21 ns over its budget, and the latest ``test_clk`` pin in shift is an hclk register.
+Every insertion delay is within the limit and within its budget. The latest ``test_clk`` pin in shift is a clk_half register of ``u_position0``, and the earliest a memory clock pin of ``u_bank3``.
 
 The port budgets count from the mean clock arrival at the top's own registers, not from the clock pin, and the port registers of the top are held to that mean. The sign-off command's clock check on the same layouts measures these means, in ns.
 
@@ -169,19 +170,19 @@ The port budgets count from the mean clock arrival at the top's own registers, n
      - typical
      - fast
    * - clk_smp
-     - 3.297
-     - 2.098
-     - 1.439
+     - 2.962
+     - 1.844
+     - 1.223
    * - hclk
-     - 3.605
-     - 2.305
-     - 1.571
+     - 1.873
+     - 1.175
+     - 0.791
    * - test_clk, in shift
-     - 3.325
-     - 2.106
-     - 1.437
+     - 2.950
+     - 1.860
+     - 1.252
 
-This mean is the latency that the chip's tree must balance against. The chip's clock tree must treat each clock pin of the block as a sink with that insertion delay at each corner, and deliver the clock to the pin that much earlier than to its own flip-flops. The block's registers at the ports are then clocked together with the chip's flip-flops. The timing models of the views give each clock pin ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For ``clk_smp`` the minimum arc is set by the divider's registers at the root and the maximum by the latest register with the input slew. Neither is the latency to balance against, so a tree builder that takes a pin's insertion delay from these arcs must be given the mean above instead. The top's timing models of the layouts of commit 636509f have not been written yet, so the values of these arcs are not given here. If the chip's tree instead ends at the block's clock pin level with its own flip-flops, the block's registers are clocked about 3.3 ns late on clk_smp and 3.6 ns late on hclk at the slow corner, so every output path loses that delay from its setup margin and every input path needs that much more hold margin.
+This mean is the latency that the chip's tree must balance against. The chip's clock tree must treat each clock pin of the block as a sink with that insertion delay at each corner, and deliver the clock to the pin that much earlier than to its own flip-flops. The block's registers at the ports are then clocked together with the chip's flip-flops. The timing models of the views give each clock pin ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For ``clk_smp`` the minimum arc is set by the divider's registers at the root and the maximum by the latest register with the input slew. Neither is the latency to balance against, so a tree builder that takes a pin's insertion delay from these arcs must be given the mean above instead. In the top's slow timing model of the layouts of commit 161c2be, the rising arcs at the smallest input slew are 0.364 and 3.403 ns for ``clk_smp``, 1.754 and 1.905 ns for ``hclk`` and 0.378 and 3.280 ns for ``test_clk``. If the chip's tree instead ends at the block's clock pin level with its own flip-flops, the block's registers are clocked about 3.0 ns late on clk_smp and 1.9 ns late on hclk at the slow corner, so every output path loses that delay from its setup margin and every input path needs that much more hold margin.
 
 ``clk_smp`` and ``hclk`` are asynchronous to each other. In func, ``test_mode`` and ``scan_en`` must be held at 0. ``test_clk`` must be parked high outside shift.
 
@@ -236,7 +237,7 @@ Each budget below is the chip's share of a path at a port. For an input it is th
 
 ``rst_smp_n`` is timed as the samples are, since the front end drives it on clk_smp. ``hresetn`` is released on an hclk edge, and its budget times recovery and removal at the bus registers that it clears directly. In shift, ``clk_smp`` still clocks the divider's clock gates, so it is held to the budget of a data input.
 
-In the hand-off constraints each budget refers by ``-reference_pin`` to the register nearest the mean arrival at the slow, typical and fast corners, with the parasitics delivered in the views. The reference register is chosen again each time the views are written, so the chip's constraints must be taken from the views that are delivered with the layout. The reference registers of the views of commit 636509f are not listed here; they stand in the hand-off SDC files.
+In the hand-off constraints each budget refers by ``-reference_pin`` to the register nearest the mean arrival at the slow, typical and fast corners, with the parasitics delivered in the views. The reference register is chosen again each time the views are written, so the chip's constraints must be taken from the views that are delivered with the layout. The reference registers of the views of commit 161c2be are not listed here; they stand in the hand-off SDC files.
 
 Resets
 ------
@@ -295,12 +296,12 @@ The block has twelve chains. Chains 0 to 7 run through the partitions, chain 2P+
      - 1,920
    * - 8
      - the top's acquisition registers
-     - ``u_writer3.entry0_data[26]``
-     - ``u_fit.u_read.bank_addr[2]``
+     - ``u_writer3.entry0_data[27]``
+     - ``u_fit.u_read.bank_addr[3]``
      - 1,927
    * - 9
      - the top's acquisition registers
-     - ``u_writer1.entry0_data[50]``
+     - ``u_writer1.entry0_data[53]``
      - ``u_writer0.entry0_data[14]``
      - 1,928
    * - 10
@@ -310,18 +311,18 @@ The block has twelve chains. Chains 0 to 7 run through the partitions, chain 2P+
      - 559
    * - 11
      - the top's hclk registers
-     - ``u_stream.res_data[11]``
-     - ``u_regs.g_position[0].mode[15]``
+     - ``u_stream.res_data[3]``
+     - ``u_regs.g_position[0].seg[2]``
      - 560
 
-The lengths and end registers are those of the chain reports of both levels of the layouts of commit 636509f. The partition's chains hold 1,917 and 1,918 registers, and the top adds its entry and exit register to each. The four registers ``u_west.trig_delayed[0]`` to ``[3]`` are stitched by place like every other register, two in chain 8 and two in chain 9. The lengths are those of release 1.2, but the order of every chain and the end registers of chains 8 to 11 differ from it, so scan patterns must be generated again from the chain reports of release 2.0. The project's scan-shift check shifts every chain of both levels' final netlists in simulation, measures these lengths, and finds no chain inverting and no mismatch on these layouts. The longest chain, 1,928 registers, sets the time to load or unload every chain, 77.1 us at 25 MHz.
+The lengths and end registers are those of the chain reports of both levels of the layouts of commit 161c2be. The partition's chains hold 1,917 and 1,918 registers, and the top adds its entry and exit register to each. The four registers ``u_west.trig_delayed[0]`` to ``[3]`` are stitched by place like every other register, two in chain 8 and two in chain 9. The lengths are those of release 1.2, but the order of every chain and the end registers of chains 8 to 11 differ from it, so scan patterns must be generated again from the chain reports of release 2.0. The project's scan-shift check shifts every chain of both levels' final netlists in simulation, measures these lengths, and finds no chain inverting and no mismatch on these layouts. The longest chain, 1,928 registers, sets the time to load or unload every chain, 77.1 us at 25 MHz.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins are the horizontal TopMetal2 straps of its grid, 8.0 um wide at a pitch of 50.4 um for each net, VDD and VSS alternating. In the top's final layout of commit 636509f, as in release 1.2, 65 straps of each net run across the whole die from the west to the east edge. Below them the top has vertical TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps across the memories' supply pins, and each partition ends its grid in TopMetal1 pins under the TopMetal2 straps.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins are the horizontal TopMetal2 straps of its grid, 8.0 um wide at a pitch of 50.4 um for each net, VDD and VSS alternating. In the top's final layout of commit 161c2be, as in release 1.2, 65 straps of each net run across the whole die from the west to the east edge. Below them the top has vertical TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps across the memories' supply pins, and each partition ends its grid in TopMetal1 pins under the TopMetal2 straps.
 
-The static IR-drop limit is 2.5% a rail for the block, shared as 1.0% in the top and 1.5% in each partition, since the drops of the two levels add. The sign-off command evaluates a static drop with ideal supplies at every supply pin shape of the level, so the chip's own drop up to the straps comes on top and must be kept within the chip's budget. On the layouts of commit 636509f the sign-off command gives these worst drops of both levels, with the power of the testbench's workload run in func at the typical corner with clk_smp at 6.249 ns.
+The static IR-drop limit is 2.5% a rail for the block, shared as 1.0% in the top and 1.5% in each partition, since the drops of the two levels add. The sign-off command evaluates a static drop with ideal supplies at every supply pin shape of the level, so the chip's own drop up to the straps comes on top and must be kept within the chip's budget. On the layouts of commit 161c2be the sign-off command gives these worst drops of both levels, with the power of the testbench's workload run in func at the typical corner with clk_smp at 6.249 ns.
 
 .. list-table::
    :header-rows: 1
@@ -332,14 +333,14 @@ The static IR-drop limit is 2.5% a rail for the block, shared as 1.0% in the top
      - VSS
    * - top, ``wce_top``
      - 1.0%
-     - 0.101% (1.21 mV)
-     - 0.083% (0.997 mV)
+     - 0.121% (1.45 mV)
+     - 0.103% (1.24 mV)
    * - partition, ``wce_position``
      - 1.5%
      - 0.047% (0.565 mV)
      - 0.044% (0.526 mV)
 
-The same sign-off run of the top gives 96.85 mW for the whole block on that workload, each partition counted with the 18.97 mW of its own run, without glitch power.
+The same sign-off run of the top gives 95.18 mW for the whole block on that workload, each partition counted with the 18.97 mW of its own run, without glitch power.
 
 Memories
 --------
@@ -369,7 +370,7 @@ The memories' BIST is not used. Every memory sits behind a wrapper that ties its
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The whole sign-off run of commit 636509f wrote the views and manifest of its layouts, 24 files, and each hand-off SDC read alone gave the constraints that it was written from. Those layouts are the databases with sha256 114b6173dec3d1a3 (``wce_top``) and b7f974d2c242d21d (``wce_position``), and the GDS files with sha256 230d56ca270c85fe and 85a0f92f6e0e6c50. The views of release 1.2, listed in the manifest of commit 64e5f9d, belong to other layouts and must not be used with release 2.0. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In the partition's views of these layouts, from its views stage, the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.872, 1.274 and 1.978 ns at the fast, typical and slow corners.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/wce_top`` and ``build/handoff/wce_position``. ``build/handoff/MANIFEST`` lists every file with its sha256, together with the commit, whether the working tree was clean, and the checksum of each layout that the views were written from. The views are not committed. The whole sign-off run of commit 161c2be wrote the views and manifest of its layouts, 24 files, and each hand-off SDC read alone gave the constraints that it was written from. Those layouts are the databases with sha256 e1eedcc0bc51ef19 (``wce_top``) and b7f974d2c242d21d (``wce_position``), and the GDS files with sha256 c76672163f8be6e0 and 85a0f92f6e0e6c50. The views of release 1.2, listed in the manifest of commit 64e5f9d, belong to other layouts and must not be used with release 2.0. Each corner's Liberty view is written in a session of the layout tool with that corner alone, so that the fast view carries the fast delays. In the partition's views of these layouts, from its views stage, the rise delay of the partition's ``trig`` from ``clk_smp`` at the smallest load and slew is 0.872, 1.274 and 1.978 ns at the fast, typical and slow corners.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +421,7 @@ Clock arrival at crossing registers
    * - ``result``
      - ``pass`` or ``FAIL`` against the limit, ``root`` for a pair with a register at the clock root, ``async`` for an hclk crossing in func, ``listed`` for a crossing with the hclk tree in shift
 
-The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written from the layouts of release 1.1 (commit d631e5f) and have not been written again for release 2.0. The generator of the tables, applied to the clock report of the layouts of commit 636509f (``wce_top`` database sha256 114b6173dec3d1a3, ``wce_position`` b7f974d2c242d21d), gives these widest differences of the pairs held to the limit, in ns.
+The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written by the whole sign-off run of commit 161c2be from the clock report of its layouts (``wce_top`` database sha256 e1eedcc0bc51ef19, ``wce_position`` b7f974d2c242d21d). They name the commit with uncommitted changes, because that run had just recorded its figures in ``runs/signoff.csv``. They give these widest differences of the pairs held to the limit, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -431,34 +432,34 @@ The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchr
      - shift, slow
      - shift, fast
    * - clk_smp and clk_half
-     - 0.297
-     - 0.130
-     - 0.176
-     - 0.125
+     - 0.541
+     - 0.283
+     - 0.403
+     - 0.224
    * - clk_smp and clk_qtr
-     - 0.101
-     - 0.045
-     - 0.104
-     - 0.062
+     - 0.140
+     - 0.091
+     - 0.102
+     - 0.033
    * - clk_half and clk_qtr
-     - 0.120
-     - 0.068
-     - 0.121
-     - 0.059
+     - 0.124
+     - 0.085
+     - 0.122
+     - 0.084
    * - hclk and any other
      - no limit
      - no limit
      - no limit
      - no limit
 
-Every pair held to the limit is within it. The widest, 0.297 ns in func at the slow corner, lies inside ``u_position1`` between ``u_config.gain[45]`` on clk_smp and ``u_energy.product_a[9]`` on clk_half.
+Every pair held to the limit is within it. The widest, 0.541 ns in func at the slow corner, lies inside ``u_position0`` between ``u_config.gain[45]`` on clk_smp and ``u_energy.product_a[9]`` on clk_half, and is over the plan's target of 0.45 ns (0.297 ns on the layouts of run 23).
 
 Fill and density
 ----------------
 
 Both levels' GDS carry metal fill on Metal1 to TopMetal1 and Activ fill, drawn by the flow's finish stage (``flow/fill_gds.py``) as datatype 22 of each layer, in each level's own top cell. Fill keeps off the kit's memories, and the top's fill keeps off the partitions, whose GDS carry their own. Metal fill keeps 0.5 um from the wires of its own layer, and 1.0 um from clock wires on their own layer and on the layers directly above and below. Activ fill lies only outside the cells' outlines. TopMetal2 carries no fill, since the top's supply straps give it 31.8% of the die. The chip's own fill step must keep off the block's outline, because the block's fill is already drawn to the kit's rules.
 
-On the top's GDS of the layouts of commit 636509f, with the partitions and their fill merged in, the kit's density deck, as the sign-off command runs it at the top, measures these global densities. It gives no marker, so no 800 um window is under its minimum.
+On the top's GDS of the layouts of commit 161c2be, with the partitions and their fill merged in, the kit's density deck, as the sign-off command runs it at the top, measures these global densities. It gives no marker, so no 800 um window is under its minimum.
 
 .. list-table::
    :header-rows: 1
@@ -467,19 +468,19 @@ On the top's GDS of the layouts of commit 636509f, with the partitions and their
      - density
      - the kit's range
    * - Activ
-     - 37.67%
+     - 37.65%
      - 35 to 55%
    * - GatPoly
-     - 23.23%
+     - 23.25%
      - at least 15%
    * - Metal1 to Metal5
-     - 47.11, 45.67, 46.05, 43.85, 42.09%
+     - 47.14, 45.81, 46.24, 44.01, 42.08%
      - 35 to 60%
    * - TopMetal1, TopMetal2
-     - 29.74, 31.82%
+     - 29.87, 31.82%
      - 25 to 70%
 
-The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of the whole sign-off run of commit 636509f. With the fill every case passes except the skew of test_clk in shift.
+The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of the whole sign-off run of commit 161c2be. With the fill every case passes.
 
 .. list-table::
    :header-rows: 1
@@ -491,45 +492,48 @@ The parasitics of the delivered SPEF, of the sign-off command's timing and of ev
      - +0.247 ns (func, slow)
      - +0.184 ns (func, slow)
    * - hold between registers
-     - +0.058 ns (shift, fast)
-     - +0.062 ns (shift, fast)
+     - +0.068 ns (shift, fast)
+     - +0.068 ns (shift, fast)
    * - hold at the partition's ports, on its timing model
-     - +0.055 ns (shift, fast)
-     - +0.086 ns (shift, fast)
+     - +0.054 ns (shift, fast)
+     - +0.062 ns (shift, fast)
    * - clk_smp insertion delay, latest pin, slow corner
-     - 3.58 ns
-     - 3.60 ns
-   * - skew within clk_smp, slow corner
-     - 0.27 ns
-     - 0.25 ns
+     - 3.33 ns
+     - 3.41 ns
+   * - skew within clk_half, slow corner
+     - 0.45 ns
+     - 0.49 ns
    * - skew within test_clk in shift, slow corner
-     - 0.59 ns
-     - 0.600 ns, over the 0.6 ns limit
+     - 0.47 ns
+     - 0.49 ns
+   * - clk_half against clk_smp at crossing registers, slow corner
+     - 0.54 ns
+     - 0.53 ns
 
-The skew of ``test_clk`` lies within 10 ps of the 0.6 ns limit before any fill is counted. The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` explains why the fill keeps clear of the clock wires.
+The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` explains why the fill keeps clear of the clock wires.
 
 Known misses
 ------------
 
-One ``make signoff`` from a clean checkout of commit 636509f rebuilt both layouts to the byte and gave SIGNOFF PASS at both levels. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.123 ns setup and +0.044 ns hold at the top. Every project check of that run passed except the clock report with the GDS's fill in the extraction, in which the skew of ``test_clk`` over every sink in shift at the slow corner reads 0.600 ns against the 0.6 ns limit (0.59 ns without the fill). The block is therefore not signed off in full. The sign-off command's release runs passed at both levels on these layouts. The kit's full DRC deck with the extra rules and the timing agreement of the flow with the sign-off command have not been run on these layouts. The points below are still open.
+One ``make signoff`` from a clean checkout of commit 161c2be built both layouts and gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.244 ns setup and +0.047 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. The block is signed off. The points below stay open.
 
 .. list-table::
    :header-rows: 1
 
    * - point
-     - figure on the layouts of commit 636509f
+     - figure on the layouts of commit 161c2be
      - limit
    * - the kit's full DRC deck on the top's filled GDS, extra and density rules included
-     - not run. The sign-off command runs the main and density rules and leaves the extra rules out at this size. On release 1.2's GDS the full deck marked only off-grid Metal1 pin shapes inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout
+     - 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on release 1.2's GDS, and none on the design's own shapes (``make kit-drc``). The sign-off command runs the main and density rules and leaves the extra rules out at this size
      - no marker
    * - fill in the parasitics
-     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing passes in all four cases (worst setup +0.184 ns, func, slow)
+     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing and the clock report pass in all four cases (worst setup +0.184 ns, func, slow)
      - fill counted
-   * - skew of ``test_clk`` over every sink, in shift at the slow corner
-     - 0.592 ns without the fill, 0.600 ns with it, between ``u_resets.u_half_sync.stage1`` (3.240 ns) and the hclk register ``u_ring.g_ack_sync[2].u_ack_sync.stage1`` (3.840 ns)
-     - 0.6 ns
+   * - clk_half against clk_smp at the crossing registers of ``u_position0``
+     - 0.541 ns without the fill, 0.533 ns with it (func, slow)
+     - 0.6 ns, plan 0.45 ns
    * - temperature of the fast corner
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
 
-The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 636509f, whose cell models clear on the reset's level, leave reset correctly from 24 random start states with both resets low from time 0 (``make reset-powerup``).
+The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 161c2be, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 2 directed ones that let stale records out of the RTL (``make reset-powerup``).
