@@ -41,8 +41,10 @@ module wce_regs (
   localparam logic [3:0] INDEX_FINAL0 = 4'd7;
   localparam logic [3:0] INDEX_FINAL1 = 4'd8;
   localparam logic [3:0] INDEX_RING_ADDR = 4'd9;
-  localparam logic [31:0] ID = 32'h5743_4503;
+  localparam logic [23:0] ID_UPPER = 24'h574345;
+  localparam logic [7:0] REVISION = 8'h04;
 
+  logic [7:0]      revision;
   logic [3:0]      busy;
   logic [3:0][3:0] count_gray;
   logic [3:0][3:0] count;
@@ -232,6 +234,15 @@ module wce_regs (
     endcase
   end
 
-  assign read_data = global_reg ? (index[0] ? status : ID) : position_data;
+  // layout revision
+  for (genvar i = 0; i < 8; i++) begin : u_revision
+    wce_revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_cell (
+      .value (revision[i])
+    );
+  end
+
+  assign read_data = global_reg ? (index[0] ? status : {ID_UPPER, revision}) : position_data;
 
 endmodule

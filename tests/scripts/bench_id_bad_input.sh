@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: tests/scripts/bench_id_bad_input.sh, from the repository root
 # SIMULATION_RUN holds the simulator's command, as for the other checks. The
-# testbench must fail on a copy of the RTL that reads the ID of release 1.2,
+# testbench must fail on a copy of the RTL that reads the ID of release 2.0,
 # and pass on the RTL as it is.
 set -u -o pipefail
 
@@ -27,13 +27,13 @@ done
 rm -rf $folder
 mkdir -p $folder
 
-# the sources as they are, and with the ID of release 1.2
+# the sources as they are, and with the ID of release 2.0
 for copy in release current; do
   mkdir -p $folder/$copy
   cp -r rtl tb $folder/$copy/
 done
-sed -i "s/32'h5743_4503/32'h5743_4502/" $folder/release/rtl/wce_regs.sv
-cmp -s rtl/wce_regs.sv $folder/release/rtl/wce_regs.sv && fail "the ID of rtl/wce_regs.sv is not 0x5743_4503"
+sed -i "s/REVISION = 8'h04;/REVISION = 8'h03;/" $folder/release/rtl/wce_regs.sv
+cmp -s rtl/wce_regs.sv $folder/release/rtl/wce_regs.sv && fail "the revision of rtl/wce_regs.sv is not 0x04"
 
 # copy, test, seed, the failure it must report on the released RTL
 status=0
@@ -62,12 +62,12 @@ run() {
     status=1
   fi
 }
-run release ahb 5 'ID reads 57434502'
+run release ahb 5 'ID reads 57434503'
 run current ahb 5
 
 if [ $status -ne 0 ]; then
   echo "bench ID bad input: FAIL"
   exit 1
 fi
-echo "bench ID bad input: PASS (the RTL with the ID of release 1.2 failed on it, the current RTL passed)"
+echo "bench ID bad input: PASS (the RTL with the ID of release 2.0 failed on it, the current RTL passed)"
 exit 0
