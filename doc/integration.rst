@@ -536,4 +536,4 @@ One ``make signoff`` from a clean checkout of commit 161c2be built both layouts 
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
 
-The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 161c2be, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 2 directed ones that let stale records out of the RTL (``make reset-powerup``).
+The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 161c2be, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 5 directed ones (``make reset-powerup``). On the RTL two of the directed states let stale records out of the result FIFO, and three leave the clk_half or clk_qtr reset synchronizer released, so that STATUS shows ready, busy or acknowledge bits during a 64-cycle acquisition reset. The registers of the clk_qtr domain behind that synchronizer show at no port before the FIFO's write side leaves reset, and are reached only by the random states.

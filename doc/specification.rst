@@ -118,7 +118,9 @@ Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-ti
 
 The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk synchronizer, so no host access reaches acquisition logic that is still in reset. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
 
-A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset. The testbench therefore starts both resets high and asserts them after 300 ns of running clocks, so that every reset synchronizer has shifted in ones and every internal reset net falls with the ports. From random starts the design is then cleared in every run, and the design itself was not changed for it. The argument is also simulated at gate level, where the kit's cell models clear while their reset is low: ``make reset-powerup`` starts the routed netlists with both resets low from time 0, from 22 random start states and from 2 directed ones, and requires STATUS ready and no record or trigger before anything is armed. The directed states hold the host reset low with its synchronizer's output low, leave the result FIFO's write-side reset synchronizer released, stop the divider so that clk_qtr has no edge before the host reset is released, and set the FIFO's write pointer to one record and to a full FIFO. On the RTL, where those registers keep their start values, both states let stale records out.
+A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset. The testbench therefore starts both resets high and asserts them after 300 ns of running clocks, so that every reset synchronizer has shifted in ones and every internal reset net falls with the ports. From random starts the design is then cleared in every run, and the design itself was not changed for it.
+
+The argument is also simulated at gate level, where the kit's cell models clear while their reset is low: ``make reset-powerup`` starts the routed netlists with both resets low from time 0, from 22 random start states and from 5 directed ones, and requires STATUS ready and no record or trigger before anything is armed. Two directed states hold the host reset low with its synchronizer's output low, leave the result FIFO's write-side reset synchronizer released, stop the divider so that clk_qtr has no edge before the host reset is released, and set the FIFO's write pointer to one record and to a full FIFO. Three hold the acquisition reset's request and clear asserted with the clk_smp synchronizer's output low, so that it never falls, and stop the divider. They leave the clk_half synchronizer released, either with the clk_qtr synchronizer and the hclk synchronizer of STATUS bit 0 behind it or with the partitions' clk_half resets and a busy, acknowledging position 0, or they leave the clk_qtr synchronizer and that of STATUS bit 0 released behind an asserted clk_half synchronizer. These three hold ``rst_smp_n`` low for 64 clk_smp cycles and require STATUS to read 0 during that time, because after an 8-cycle reset an edge-only clear still takes effect at the first clk_half or clk_qtr edge, before a port can show the stale state. On the RTL, where those registers keep their start values, the FIFO states let stale records out and the other three set STATUS bits during the acquisition reset. The clk_qtr registers behind their synchronizer, such as the fit and the formatter, show at no port before the result FIFO's write side leaves reset, so their start values are reached only by the random states.
 
 Data flow and pipeline
 ----------------------

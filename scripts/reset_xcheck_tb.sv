@@ -130,14 +130,22 @@ module wce_reset_xcheck_tb;
     int smp_cycles;
     int host_cycles;
     int failures;
+    int items;
     logic [31:0] status;
     logic response;
     bit done;
+    bit status_in_reset;
+    logic [31:0] reset_status;
+    logic reset_response;
+    logic reset_smp_n;
+    bit reset_done;
     smp_cycles = 8;
     host_cycles = 4;
     failures = 0;
+    items = OUTPUTS + 2;
     void'($value$plusargs("smp_reset_cycles=%d", smp_cycles));
     void'($value$plusargs("host_reset_cycles=%d", host_cycles));
+    status_in_reset = $test$plusargs("status_in_reset");
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown[index] = 0;
       first_unknown[index] = 0.0;
@@ -154,10 +162,28 @@ module wce_reset_xcheck_tb;
         repeat (host_cycles) @(posedge hclk);
         #2.0;
         hresetn = 1'b1;
+
+        // STATUS while rst_smp_n is still low
+        if (status_in_reset) begin
+          read_status(reset_status, reset_response, reset_done);
+          reset_smp_n = rst_smp_n;
+        end
       end
     join
     $display("resets released at %0.3f ns: rst_smp_n after %0d clk_smp cycles, hresetn after %0d hclk cycles", $realtime,
              smp_cycles, host_cycles);
+
+    // The acquisition side is still in reset and nothing is armed, so every
+    // bit reads 0, the ready bit included.
+    if (status_in_reset) begin
+      items++;
+      if (!reset_done || reset_response !== 1'b0 || reset_smp_n !== 1'b0 || reset_status !== 32'd0) begin
+        failures++;
+      end
+      $display("STATUS read during the acquisition reset: %s, data 0x%08h, response %b, rst_smp_n %b (0x00000000 with rst_smp_n 0 expected)",
+               reset_done ? "done" : "no ready", reset_status, reset_response, reset_smp_n);
+    end
+
     checking = 1'b1;
     repeat (HCLK_CHECKED) @(posedge hclk);
     read_status(status, response, done);
@@ -195,7 +221,7 @@ module wce_reset_xcheck_tb;
 `endif
 
     if (samples == 0 || failures > 0) begin
-      $display("reset: FAIL (%0d of %0d items: unknown outputs, the STATUS read, records and triggers)", failures, OUTPUTS + 2);
+      $display("reset: FAIL (%0d of %0d items: unknown outputs, the STATUS reads, records and triggers)", failures, items);
       $error("reset: %0d faults", failures);
     end else begin
       $display("reset: PASS (%0d samples over %0d hclk cycles)", samples, HCLK_CHECKED);

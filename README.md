@@ -51,7 +51,7 @@ Open and weak:
 - Fill is drawn in the GDS only. The sign-off command's timing and the delivered SPEF are extracted from the databases, which hold no fill. Only the project's `make flat-timing-fill` counts it, as grounded metal.
 - The partition's own sign-off does not judge density: the partition has no TopMetal2, which the top draws over it, so it is judged on the top's GDS with the partitions' fill merged in (`[decks] density = false` at the partition, with that reason).
 - Mutant survivors, the same as in release 1.2: at the partition, the lost reset on `u_selector.seg_last`, which differs only while `seg_valid` is low and shows at no port of the top; at the top, lost resets on the partition's `trig`, the ring's oldest address and the lead line, each overwritten before it is read, and `fifo_write` stuck at 1 in the formatter's ready logic, which is equivalent since the word count reaches 7 only while a record is written.
-- The power-up reset check runs 22 random start states and 2 directed ones, which recreate the start values behind the RTL's failure (the host reset low without an edge, the FIFO's write-side reset synchronizer released, the divider stopped, a stale write pointer). Other clears that need a falling edge in the RTL, such as those of the clk_half and clk_qtr reset synchronizers, are reached only by the random states. On the netlists the directed values are forced on the flops' outputs until their reset or first clock edge, which rests on the net name of the kit's cell models.
+- The power-up reset check runs 22 random start states and 5 directed ones. Two recreate the start values behind the RTL's FIFO failure (the host reset low without an edge, the FIFO's write-side reset synchronizer released, the divider stopped, a stale write pointer). Three leave the clk_half or the clk_qtr reset synchronizer released while the acquisition reset is low from time 0 with no falling edge and the divider is stopped, and read STATUS during a 64-cycle acquisition reset. With the default 8-cycle reset the RTL clears those synchronizers at the first clk_half or clk_qtr edge after the release, before any port shows them, and the two such states that were tried at that length passed on the RTL. All 27 runs passed on the routed netlists of release 2.0 (the layouts of run 25), and the bad input failed on each of the 5 directed states on the RTL. The clk_qtr registers behind the synchronizer (the fit, the formatter, the segment writers' clk_qtr side) show at no port before the FIFO's write side leaves reset, and the clk_half registers other than the positions' status are not observed, so their start values are reached only by the random states. On the netlists the directed values are forced on the flops' outputs until their reset or first clock edge, which rests on the net name of the kit's cell models.
 - The top-level testbench never sees two triggers of one position close enough for their pulses to merge. The interface specification argues that two accepted triggers of one position lie at least 416 clk_smp cycles apart, and the unit testbench `make trig-pulse` simulates the output register alone at every spacing.
 - The row of "Where requests meet" in which a re-arm waits for a pending ring read cannot be reached from the ports. The interface specification gives the argument, and the selector's branch is excluded from coverage with it.
 - The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The power-up case is covered at gate level only, by `make reset-powerup`.
