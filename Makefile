@@ -62,6 +62,14 @@ CTS_MAX_SKEW := 0.15
 SETUP_MARGIN := 0.0
 HOLD_MARGIN := 0.1
 GLOBAL_ROUTE_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
+SPARE_LEVEL_wce_position := position
+SPARE_LEVEL_wce_top := top
+SPARE_LEVEL ?= $(SPARE_LEVEL_$(LEVEL))
+SPARE_PITCH ?= 185
+SPARE_REACH ?= 195
+SPARE_ORIGIN_X ?= 10.08
+SPARE_DIODES := 4
+SPARE_EDGE_DIODES := 8
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # cells that the GDS's metal and Activ fill keeps clear of
 FILL_BLOCKS := RM_IHPSG13_*
@@ -78,7 +86,7 @@ export LEVEL TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS
 export SLOW_LIBS TYP_LIBS FAST_LIBS CELL_GDS MACRO_GDS CORNERS DONT_USE SDC
 export PLACE_DENSITY PLACE_TIMING CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW
 export SETUP_MARGIN HOLD_MARGIN FILL_CELLS SCAN_STITCH CTS_ARGS ROUTED_REPAIR ROUTING_LAYERS
-export GLOBAL_ROUTE_ADJUSTMENTS
+export GLOBAL_ROUTE_ADJUSTMENTS SPARE_LEVEL SPARE_PITCH SPARE_REACH SPARE_ORIGIN_X SPARE_DIODES SPARE_EDGE_DIODES
 
 .PHONY: synth floorplan place cts route eco finish views picture ci-flow equivalence clean-level tool-versions
 synth: $(BUILD)/1_synth.v
@@ -109,7 +117,7 @@ SCAN_STITCH := $(firstword $(wildcard flow/$(LEVEL)/scan.tcl) flow/scan_stitch.t
 
 $(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SYNTHESIS_LIBS) $(SYNTHESIS_LEFS),$(TOP) $(BLACKBOXES) $(THREADS) $(SYNTHESIS_DONT_USE)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(MACRO_LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(THREADS) $(DONT_USE) $(CORNERS)))
-$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS)))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl $(SCAN_STITCH) flow/buffer_trees.tcl flow/report_cells.tcl,$(THREADS) $(PLACE_DENSITY) $(PLACE_TIMING) $(ROUTING_LAYERS) $(SPARE_LEVEL) $(SPARE_PITCH) $(SPARE_REACH) $(SPARE_ORIGIN_X) $(SPARE_DIODES) $(SPARE_EDGE_DIODES)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC_FILES) $(HOLD_MODE_SDCS) $(FLOW_COMMON) flow/cts.tcl flow/hold_modes.tcl $(wildcard flow/$(LEVEL)/clock_tree.tcl),$(THREADS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_LAYERS)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl $(ROUTED_REPAIR) $(wildcard flow/$(LEVEL)/antennas.tcl),$(THREADS) $(FILL_CELLS) $(ROUTING_LAYERS) $(GLOBAL_ROUTE_ADJUSTMENTS)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl),$(THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ROUTING_LAYERS)))
@@ -303,6 +311,7 @@ check-bad-inputs:
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/bench_id_bad_input.sh
 	tests/scripts/stage_stop_bad_input.sh
 	tests/scripts/pins_bad_input.sh
+	SPARE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef" tests/scripts/spare_bad_input.sh
 
 # the kit's full rule deck, extra and density rules included, on the top's GDS
 # with the partitions merged in; markers may stand only inside the kit's own
@@ -331,6 +340,17 @@ LEVELS_ROOT ?= u_clocks.u_hclk_mux.u_mux
 .PHONY: clock-tree-levels
 clock-tree-levels:
 	INPUT_DB=$(LEVELS_DB) ROOT_INST=$(LEVELS_ROOT) CLOCK_TREE_BUILT=1 $(ROUTER_RUN) scripts/clock_tree_levels.tcl | grep '^level'
+
+# spare islands of a level in its final DEF, and the list of its spare cells
+# for the hand-off
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_CHECKS_wce_position := --max-area 7180 --max-utilization 53
+SPARE_CHECKS_wce_top := --share 1.5 3
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(REPORTS)
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --level $(SPARE_LEVEL) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  $(SPARE_CHECKS_$(LEVEL)) --list $(BUILD)/spare_cells.csv | tee $(REPORTS)/spare_report.rpt
 
 # the top's die and pins in its final DEF and hand-off abstract, against the
 # table that placed them
@@ -404,6 +424,8 @@ signoff:
 	$(MAKE) clock-arrival-tables || failed="$$failed clock-arrival-tables"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) check-pins || failed="$$failed check-pins"; \
+	$(MAKE) LEVEL=wce_position spare-report || failed="$$failed spare-report-position"; \
+	$(MAKE) LEVEL=wce_top spare-report || failed="$$failed spare-report-top"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # flat timing and the clock report

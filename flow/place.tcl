@@ -2,14 +2,15 @@ source flow/load.tcl
 source flow/report_cells.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 
-# first placement, then the chains, port buffers and buffer trees by location,
-# then placement again with them
+# first placement, then the spare islands, the chains, port buffers and
+# buffer trees by location, then placement again with them
 # Synthesis buffers make way for those of placement. The first placement runs
 # without timing, since the enable and reset nets are not buffered yet and
 # would draw thousands of registers to their drivers. The ports get their
 # buffers once the chains have reached the scan ports.
 remove_buffers
 global_placement -density $::env(PLACE_DENSITY)
+source flow/spares.tcl
 source $::env(SCAN_STITCH)
 buffer_ports
 source flow/buffer_trees.tcl

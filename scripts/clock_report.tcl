@@ -171,7 +171,7 @@ foreach tree [concat $trees [expr { $mode eq "shift" ? "test_clk" : "" }]] {
   set members [expr { $tree eq "test_clk" ? $trees : [list $tree] }]
   set times {}
   set root_times {}
-  set counts { register 0 memory 0 }
+  set counts { register 0 memory 0 spare 0 }
   dict for { pin clocks } $arrival {
     foreach member $members {
       if { ![dict exists $clocks $member] } {
@@ -183,6 +183,9 @@ foreach tree [concat $trees [expr { $mode eq "shift" ? "test_clk" : "" }]] {
       } else {
         lappend times [list [dict get $clocks $member] $pin]
         dict incr counts $type
+        if { [regexp {(^|/)spare_(top|position)_[0-9]+_} $pin] } {
+          dict incr counts spare
+        }
       }
     }
   }
@@ -220,7 +223,7 @@ foreach tree [concat $trees [expr { $mode eq "shift" ? "test_clk" : "" }]] {
     }
   }
 
-  out "$tree: [dict get $counts register] register and [dict get $counts memory] memory clock pins"
+  out "$tree: [dict get $counts register] register ([dict get $counts spare] of them spare) and [dict get $counts memory] memory clock pins"
   out [format "  insertion delay  min %.3f  mean %.3f  max %.3f ns  (limit %.1f)  %s" [lindex $low 0] $mean [lindex $high 0] \
     $insertion_limit [expr { [lindex $high 0] > $insertion_limit ? "FAIL" : "pass" }]]
   out "    earliest [lindex $low 1], latest [lindex $high 1]"

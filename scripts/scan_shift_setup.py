@@ -60,6 +60,7 @@ def main():
     listed = report_chains(arguments.report)
     partition = report_chains(arguments.partition_report) if arguments.partition_report else {}
     lengths = []
+    spares = 0
     for chain in range(chains):
         if chain not in listed:
             sys.exit(f"scan_shift_setup: chain {chain} is missing from {arguments.report}")
@@ -70,8 +71,10 @@ def main():
                 if int(inner.group(1)) not in partition:
                     sys.exit(f"scan_shift_setup: {instance} needs the partition's scan report")
                 length += len(partition[int(inner.group(1))])
+                spares += sum(1 for name in partition[int(inner.group(1))] if name.startswith("spare_"))
             else:
                 length += 1
+                spares += instance.startswith("spare_")
         lengths.append(length)
     if sorted(listed) != list(range(chains)):
         sys.exit(f"scan_shift_setup: {arguments.report} lists chains {sorted(listed)}, {chains} expected")
@@ -109,7 +112,8 @@ def main():
         setup.write(f"  {arguments.level} u_level (\n")
         setup.write(",\n".join(connections))
         setup.write("\n  );\n\nendmodule\n")
-    print(f"{arguments.level}: {chains} chains, lengths {lengths} from {arguments.report}, shift clock on {', '.join(sorted(shift_clocks))}")
+    print(f"{arguments.level}: {chains} chains, lengths {lengths} from {arguments.report}, {spares} spare flops among them, "
+          f"shift clock on {', '.join(sorted(shift_clocks))}")
 
 
 if __name__ == "__main__":

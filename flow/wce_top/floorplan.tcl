@@ -106,11 +106,17 @@ odb::dbBlockage_create $block $strip_x [$core yMin] [expr { $strip_x + round(20.
 # the channels between the partitions take no logic
 # Cells that the placer puts there, near the partitions' east corners, draw
 # their wires into the channel, whose 37.8 um leave about 120 horizontal
-# tracks. A soft blockage keeps the placer out and leaves the rows to the
-# clock branch, the test_clk trunk and repair buffers.
+# tracks. A soft blockage keeps the placer out of the middle channel and
+# leaves its rows to the clock branch, the test_clk trunk and repair buffers.
+# The other two channels and the rows below and above the partition column
+# carry wires only, so that every cell of the top stays near a spare island.
 for { set index 0 } { $index < 3 } { incr index } {
   set y_low [expr { round(($position_y + $index * $position_pitch + $position_height) * $dbu) }]
   set y_high [expr { round(($position_y + ($index + 1) * $position_pitch) * $dbu) }]
   set channel_blockage [odb::dbBlockage_create $block [$core xMin] $y_low $strip_x $y_high]
-  $channel_blockage setSoft
+  if { $index == 1 } {
+    $channel_blockage setSoft
+  }
 }
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_x [expr { round($position_y * $dbu) }]
+odb::dbBlockage_create $block [$core xMin] [expr { round(($position_y + 3 * $position_pitch + $position_height) * $dbu) }] $strip_x [$core yMax]

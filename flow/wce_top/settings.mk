@@ -22,6 +22,13 @@ EQUIVALENCE_TIES := wce_position:scan_in:2
 # placement
 PLACE_DENSITY := 0.55
 
+# spare islands
+# A grid 180 um apart, with a column of islands in the west strip, keeps the
+# islands of the east region, the strip and the middle channel near 2.7 % of
+# the top's cells.
+SPARE_PITCH := 180
+SPARE_ORIGIN_X := 25
+
 # routing
 # The top's rows are filled to about 55 %, and its cells need less of Metal2
 # and Metal3 for pin access than the partition's. With 0.4 on both, global
