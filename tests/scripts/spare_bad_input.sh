@@ -32,11 +32,15 @@ islands = {}
 for name, island, x, y in places:
     islands.setdefault(island, []).append((int(x), int(y)))
 centre = min(islands, key=lambda i: abs(islands[i][0][0] - x_mid) + abs(islands[i][0][1] - y_mid))
-lines = [line for line in text.split("\n") if not re.match(rf"\s*- spare_position_{centre}_\S+ \S+ ", line)]
-removed = len(text.split("\n")) - len(lines)
-text = "\n".join(lines)
-count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
-text = text[:count.start(1)] + str(int(count.group(1)) - removed) + text[count.end(1):]
+start = text.index("\nCOMPONENTS ")
+end = text.index("\nEND COMPONENTS")
+lines = text[start:end].split("\n")
+kept = [line for line in lines if not re.match(rf"\s*- spare_position_{centre}_\S+ \S+ ", line)]
+removed = len(lines) - len(kept)
+section = "\n".join(kept)
+count = re.search(r"^COMPONENTS (\d+) ;", section, re.M)
+section = section[:count.start(1)] + str(int(count.group(1)) - removed) + section[count.end(1):]
+text = text[:start] + section + text[end:]
 open(sys.argv[2], "w").write(text)
 print(f"island {centre} removed, {removed} cells")
 PYTHON
