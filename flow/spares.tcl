@@ -22,7 +22,8 @@ set island_gates {
 set diodes $::env(SPARE_DIODES)
 set edge_diodes $::env(SPARE_EDGE_DIODES)
 set flop_cell sdfrbpq_1
-set flop_share 0.4
+set flop_neighbours 24
+set flop_share 0.3
 
 proc center { inst } {
   set box [$inst getBBox]
@@ -420,32 +421,20 @@ while { 1 } {
   set points [lrange $points 1 end]
   lassign $point x y
 
-  # flops of each domain with a share of the registers within the pitch
-  set counts [dict create]
-  set total 0
+  # a flop of each domain that holds a share of the nearest registers
+  set nearest {}
   foreach register $registers {
     lassign $register inst domain rx ry
-    if { abs($rx - $x) + abs($ry - $y) <= $pitch } {
-      dict incr counts $domain
-      incr total
-    }
+    lappend nearest [list [expr { abs($rx - $x) + abs($ry - $y) }] $domain]
+  }
+  set counts [dict create]
+  foreach item [lrange [lsort -integer -index 0 $nearest] 0 [expr { $flop_neighbours - 1 }]] {
+    dict incr counts [lindex $item 1]
   }
   set flop_domains {}
-  if { $total > 0 } {
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
-    foreach { domain count } $ranked {
-      if { [llength $flop_domains] < 2 && ($flop_domains eq {} || $count >= $flop_share * $total) } {
-        lappend flop_domains $domain
-      }
-    }
-  } else {
-    # no register near: a flop of the level's most common domain
-    set most 0
-    dict for { domain insts } $domains {
-      if { [llength $insts] > $most } {
-        set most [llength $insts]
-        set flop_domains [list $domain]
-      }
+  foreach { domain count } [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    if { [llength $flop_domains] < 2 && ($flop_domains eq {} || $count >= $flop_share * $flop_neighbours) } {
+      lappend flop_domains $domain
     }
   }
   set diode_count $diodes
