@@ -238,3 +238,43 @@ The section of the plan on the 160 MS/s grade was reviewed against the released 
      - serious
      - The mux takes the row segment nearest the pin's edge, and a chain end register may move to a branch buffer of drive 8 or 16 up to 250 um away.
      - the clock report with and without the fill (runs, "hclk root at the east edge" and "Release 2.0 signed off")
+
+Base layers ready for metal-only changes (release 2.1)
+------------------------------------------------------
+
+The plan's section on spare islands, revision cells and the metal-only change stage was reviewed against the project of release 2.0 (flow stages, antenna handling, scan stitching, buffer trees, the partition's floorplan, the bench's ID check) and the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The flow mends antennas only by adding diodes. A metal-only change that hangs a top spare gate on a partition's ``sts_`` pin gets none, the router's own check passes since the partition's abstract has no antenna values, and the strict antenna deck marks it, while the frozen base layers allow no new cell.
+     - serious
+     - Four diodes in every island, eight in the top's islands beside the partitions' east edges. The change stage mends antennas by layer changes first, then with island diodes.
+     - ``make antenna-strict`` on the trial variant
+   * - M2
+     - The bench expected 0x5743_4503, so an RTL at 0x5743_4504 fails it, and a trial that moves bit 0 to its tie-high cell (0x05) while the RTL gives 0x04 differs at ``hrdata``, which fails equivalence and the bench on the final netlist.
+     - serious
+     - The bench's expected ID changed first. The revision is a parameter of the register file, read through the revision cells' wrapper. Every variant carries a patch in ``eco/`` with that parameter and the bench's expected ID, and its synthesized netlist comes from the patched RTL.
+     - bench ``ahb`` and ``tests/scripts/bench_id_bad_input.sh`` (fails on the revision of release 2.0, passes on 0x04); the trial's sign-off equivalence against its patched RTL
+   * - M3
+     - One island of the first mix is about 258 um2. The partition core had 9,375 um2 left below 53%, and 3% of its cells as spares would be 45 islands, 53.2% before the spare flops' clock leaves and hold buffers.
+     - serious
+     - The partition's spares are set by area, at most 0.6 point, on a staggered grid, with utilization measured after the tree and hold repair.
+     - ``make spare-report`` on the routed partition
+   * - M4
+     - A clone in a segment writer needs a clk_half flop. Moving a clk_qtr spare's clock pin to a clk_half leaf makes a ninth sink on a leaf built for 8, and a branch over 100 um breaks the 150 ps clock slew limit. Reset leaves are mostly full and kept.
+     - serious
+     - Spare flops have their clock and reset pins on their domain's trees in the base layers, and an island where two domains meet carries a flop of each. A use without reset moves the pin to the island's tie-high cell.
+     - the clock report, which counts the spare flops among each tree's sinks, the sign-off command's clock and electrical checks at both levels, and the trial's clone
+   * - M5
+     - The router moves neighbouring nets and clock trunks even where their wires are fixed. With clk_half against clk_smp at 0.54 of 0.6 ns and the top's hold at +0.047 ns in shift, a change that disturbs a trunk can fail, and no buffer may be added.
+     - serious
+     - Only the touched nets are routed, in a scratch session from the DEF with every other net held as special wiring, and every net whose wiring changed is listed. Each island has a delay cell. The clock report and flat timing run on every variant, and the base layers keep the crossing pair within 0.45 ns.
+     - the trial's list of rerouted nets against its patch, and its clock report and flat timing

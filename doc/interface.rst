@@ -186,7 +186,7 @@ with differences in 17 bits and ``slope`` unsigned. A trigger is accepted only i
 
 The pulses of one position never overlap. With this output register, a second accepted trigger one cycle after the first would keep ``trig[P]`` high for three cycles, one two cycles after it would keep it high for four, and one three cycles after it would give two pulses with one low cycle between them. Such a trigger cannot arrive, because a position accepts a trigger only in WAIT. After the trigger sample it writes the 255 - ``pre`` samples of POST, sends the 136 words of its packet at one word a clk_half cycle at most, and writes ``pre`` samples in FILL before it waits again. Each valid sample takes at least one clk_smp cycle and each clk_half cycle is two, and a new arm can change ``pre`` between the two captures within 16 + ``lead`` <= ``pre`` <= 128. Two accepted triggers of one position, and the rises of their pulses, are therefore at least (256 - 128) + 272 + 16 = 416 clk_smp cycles apart, and 528 cycles apart under automatic re-arms, which keep ``pre``. An acquisition reset between them clears the capture and the pulse.
 
-Releases up to 1.1 held ``trig[P]`` high for one cycle and read ID as 0x5743_4501. Release 1.2, the same function at 140 MS/s, reads ID as 0x5743_4502.
+Releases up to 1.1 held ``trig[P]`` high for one cycle and read ID as 0x5743_4501. Release 1.2, the same function at 140 MS/s, reads ID as 0x5743_4502, and release 2.0, at 160 MS/s, as 0x5743_4503.
 
 Capture
 ~~~~~~~
@@ -329,7 +329,7 @@ The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` ar
    * - 0x000
      - ID
      - RO
-     - 0x5743_4503. Bits 7:0 are the layout revision (0x03), bits 31:8 are 0x574345.
+     - 0x5743_4504. Bits 31:8 are 0x574345. Bits 7:0 are the layout revision (0x04), read from eight revision cells (see below).
    * - 0x004
      - STATUS
      - RO
@@ -372,6 +372,8 @@ The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` ar
      - bits 15:0 the ring sample at RING_ADDR, bits 31:16 zero
 
 Unused bits read as 0 and are ignored on write. Configuration registers are CORR0 to CORR2, TRIG, MODE, SEG, FINAL0 and FINAL1.
+
+Bit i of the layout revision comes from revision cell ``u_regs.u_revision[i]``, a tie-high and a tie-low cell placed side by side, with the read path of ID bit i on one of them. The RTL sets the revision with the parameter ``REVISION`` of the register file, and a metal-only change of the layout sets any bit by moving that one connection to the other cell. Every layout revision is listed in the integration notes with the sample rate that it is signed off at.
 
 Where requests meet
 -------------------

@@ -322,7 +322,7 @@ The floorplan as built differs from the first cut where the synthesized sizes an
    * - partition pitch
      - 816.48, 216 rows, an even number, so that every partition meets the top's rails in the same order
    * - channels between partitions
-     - 37.8, 10 rows, kept free of logic by soft blockages and left to the clock branch, the test_clk trunk and repair buffers
+     - 37.8, 10 rows; the middle channel is kept free of logic by a soft blockage and left to the clock branch, the test_clk trunk and repair buffers, and the other two carry wires only
    * - top die
      - 2,573.28 by 3,315.06 (1.29:1), 8.53 mm2 against the outline goal of 8.6 mm2
    * - strip east of the partitions
@@ -342,3 +342,42 @@ Scan
 ----
 
 Scan flip-flops replace every register after the floorplan, and chains are stitched by location after the first global placement. Each partition has two chains, each entered and left through a top register, so that the scan ports meet the top's port-register window. The top has four more chains, two of acquisition registers and two of hclk registers, since hclk and the acquisition clocks reach ``test_clk`` through different muxes. A chain that crosses two trees of the same root meets hold by the flow's repair in ``shift``. Clock gates are sg13g2_slgcp_1 with the scan enable on their test input. Scan ports are declared in the RTL with their outputs tied low.
+
+Spare cells
+-----------
+
+From release 2.1 the base layers of both levels hold spare cells, so that a fix after masks can be made in the metal and via layers alone. Spare cells stand in islands, fixed groups placed after the first global placement and before the clock tree. An island's cells are named ``spare_<level>_<n>_<cell>``, with the level ``position`` or ``top``, the island's number and the kit cell without its ``sg13g2_`` prefix, followed by a letter where the island holds two (``spare_top_7_nand2_1_b``). Its flops end in their clock domain instead (``spare_top_7_sdfrbpq_1_clk_qtr``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count per island
+     - use
+   * - sg13g2_sdfrbpq_1
+     - 1, or 2 where two domains meet
+     - a register, a clone of one, or a pipeline stage
+   * - sg13g2_inv_1, sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - most of a small fix
+   * - sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - gates that would take two or three of the above
+   * - sg13g2_buf_4
+     - 1
+     - a long or loaded net
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - a hold fix
+   * - sg13g2_antennanp
+     - 4, or 8 in the top's islands beside the partitions' east edges
+     - antenna repair of a changed net, since no diode can be added
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 1 tie-low for every 8 tied inputs, 1 tie-high
+     - tied inputs of unused gates, and a reset pin that a change releases
+
+Gate inputs are tied to the island's tie-low cells, at most eight a cell since the kit's fanout limit of 8 holds for tie nets too, and gate outputs are open. Gates, diodes and ties are kept from repair and resizing. Spare flops are wired as used flops are: the clock pin on the net of the domain around them, so that the tree builder counts them among its leaves, the reset pin on that domain's reset net, D tied low, and the scan input and enable on their region's chain. A spare flop taken into use therefore keeps its clock, reset and chain. A change that needs no reset moves the reset pin to the island's tie-high cell. An island carries a flop of the domain that holds most of the 24 registers nearest to it, and a flop of a second domain that holds at least 30% of them, so that an island where two domains meet (the partition's packer, the top's segment writers and FIFO) has one of each. The islands in the top's west strip thus carry clk_smp flops, where a flop of another domain would get a much earlier clock than the rest of its tree.
+
+Islands stand on a staggered grid. Rows of grid points lie one pitch apart from the core's lower edge, and the points of a row two pitches apart, shifted by one pitch from the row below, so that every point of the core lies within one pitch of a grid point, Manhattan. A grid point where no row or signal pin lies within the pitch gets no island, and each island goes into the nearest free place of two rows. Where a grid point finds no place, or a thin strip falls between grid points, further islands are placed where they cover most of the places still beyond 195 um. The pitch is 185 um at the partition and 180 um at the top, whose grid puts a column of islands in the west strip. The top's two channels without the clock branch and its rows above and below the partition column take no cells, so that no cell stands out of an island's reach there. The target is an island with the whole mix within 200 um of every placed standard cell, centre to centre. The partition's spares are bounded by its utilization. Its core of 3,298 sites held cells and memories at 52.2% in release 2.0, so the spares may take at most 0.6 point (7,180 um2), and the partition stays at or under 53% after the tree and hold repair. The islands of the partition serve all four positions, which are one layout. The script ``scripts/spare_report.py`` measures these figures on a level's final DEF and writes the list of spare cells for the hand-off.
+
+The eight revision cells of ID bits 7:0 (see the interface specification's Registers) stand where the placer put their tie-high cell, with the tie-low cell right beside it, fixed and kept.

@@ -42,6 +42,10 @@ handoff-level:
 	rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
 	sha256sum $(HANDOFF_SOURCES) > $(HANDOFF_WORK)/sources.sha
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF_OUT)/$(LEVEL).gds
+
+# spare cells, with their places, islands, clocks and chains
+	python3 scripts/spare_report.py --def $(HANDOFF_FROM)/6_final.def --level $(SPARE_LEVEL) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --list $(HANDOFF_OUT)/$(LEVEL)_spares.csv > $(HANDOFF_WORK)/spares.log || { tail -5 $(HANDOFF_WORK)/spares.log; exit 1; }
 	$(if $(HANDOFF_VIEWS),older=$$(find $(HANDOFF_VIEWS) -type f ! -newer $(HANDOFF_FROM)/6_final.odb); \
 	  [ -z "$$older" ] || { echo "handoff: $$older older than $(HANDOFF_FROM)/6_final.odb"; exit 1; })
 
