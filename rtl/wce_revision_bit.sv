@@ -4,7 +4,6 @@ module wce_revision_bit #(
   output logic value
 );
 
-`ifdef SYNTHESIS
   logic high;
   logic low;
 
@@ -19,8 +18,5 @@ module wce_revision_bit #(
   );
 
   assign value = VALUE ? high : low;
-`else
-  assign value = VALUE;
-`endif
 
 endmodule
