@@ -22,6 +22,8 @@ CLOCK = "#000000"
 PARTITION = "#b9c4d0"
 MEMORY = "#8f8f8f"
 UNLABELLED = "#d8d8d8"
+SPARE = "#e0177f"
+SPARE_MARK = 36.0
 BIG_NET = 64
 
 
@@ -127,7 +129,7 @@ def main():
     top = layout.create_cell("picture")
     layers = {}
     order = [("partition", PARTITION), ("memory", MEMORY), ("unlabelled", UNLABELLED)] + \
-            [(index, colour) for index, (_, colour, _) in enumerate(GROUPS)] + [("clock", CLOCK), ("wire", CLOCK)]
+            [(index, colour) for index, (_, colour, _) in enumerate(GROUPS)] + [("clock", CLOCK), ("wire", CLOCK), ("spare", SPARE)]
     for number, (key, colour) in enumerate(order):
         layers[key] = (layout.layer(number + 1, 0), colour)
 
@@ -165,6 +167,17 @@ def main():
     if not drawn:
         sys.exit("layout_picture: no clock net between buffers")
 
+    # spare islands, each marked by a square around its cells
+    islands = defaultdict(list)
+    for name, (cell, x, y, orient) in components.items():
+        match = re.match(r"spare_[a-z]+_(\d+)_", name)
+        if match and cell in sizes:
+            islands[match.group(1)].append((x, y, x + sizes[cell][0], y + sizes[cell][1]))
+    for boxes in islands.values():
+        x_mid = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        y_mid = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        box("spare", x_mid - SPARE_MARK / 2, y_mid - SPARE_MARK / 2, SPARE_MARK, SPARE_MARK)
+
     # die outline
     outline = db.DBox(die[0], die[1], die[2], die[3])
     top.shapes(layers["wire"][0]).insert(db.DPath([outline.p1, db.DPoint(outline.left, outline.top), outline.p2,
@@ -196,7 +209,8 @@ def main():
     for name, x, y in labels_at:
         mvg.append(f"text {(x - die[0] + 20) * scale - 45:.0f},{height - (y - die[1] + 20) * scale + 5:.0f} '{name}'")
     entries = [("partitions", PARTITION), ("memories", MEMORY)] + [(name, colour) for name, colour, _ in GROUPS] + \
-              [("clock trunk, branches and their buffers", CLOCK)]
+              [("clock trunk, branches and their buffers", CLOCK)] + \
+              ([(f"spare islands ({len(islands)})", SPARE)] if islands else [])
     rows = (len(entries) + 1) // 2
     legend = 34 + rows * 22
     mvg += ["font-size 13", "fill black", f"text 10,{height + 8} '{arguments.title}'"]
@@ -212,7 +226,7 @@ def main():
         name = GROUPS[key][0] if isinstance(key, int) else key
         print(f"layout_picture: {count:6d} cells, {name}")
     shutil.rmtree(scratch)
-    print(f"layout_picture: {drawn} clock nets drawn, {arguments.image}")
+    print(f"layout_picture: {drawn} clock nets drawn, {len(islands)} spare islands, {arguments.image}")
 
 
 if __name__ == "__main__":
