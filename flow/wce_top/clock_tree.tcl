@@ -144,6 +144,195 @@ proc reach_limit { driver } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# partitions' clk_half branch from the root
+# Inside a partition clk_half reaches the registers about 0.75 ns after
+# clk_smp, so its clk_half pin must arrive that much earlier. The tree builder
+# hangs the four clk_half pins on a branch that leaves its trunk only at the
+# split towards the top's clk_half registers, 700 to 900 um east of the root,
+# and runs back west along the channel, which leaves the pins too late. The
+# branch is therefore fed beside the root mux instead, and buffers go in at
+# its head while each brings the two clocks' registers in the partitions
+# closer together. The top's own sinks on the branch then get buffers in
+# front of them until they are back at the arrival that the builder gave them.
+set partitions { u_position0 u_position1 u_position2 u_position3 }
+set half_root [[[$block findInst u_clocks.u_half_mux.u_mux] findITerm X] getNet]
+set paths {}
+foreach partition $partitions {
+  set path {}
+  set net [[[$block findInst $partition] findITerm clk_half] getNet]
+  while { $net ne $half_root } {
+    set inst [[driver_of $net] getInst]
+    set path [linsert $path 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  lappend paths $path
+}
+set depth 0
+while { [llength [lsort -unique [lmap path $paths { lindex $path $depth }]]] == 1 } {
+  incr depth
+}
+if { $depth == 0 } {
+  error "clock tree: the partitions' clk_half pins share no branch"
+}
+set head [lindex $paths 0 [expr { $depth - 1 }]]
+set on_path [dict create]
+foreach path $paths {
+  foreach inst [lrange $path [expr { $depth - 1 }] end] {
+    dict set on_path [$inst getName] 1
+  }
+}
+set inverted 0
+foreach inst [lrange [lindex $paths 0] 0 [expr { $depth - 2 }]] {
+  if { [string match *inv* [[$inst getMaster] getName]] } {
+    set inverted [expr { !$inverted }]
+  }
+}
+
+# insertion delay of the partition's clock pins, the mean of the two tree
+# path arcs of its slow view at the sharpest edge
+set view [lsearch -inline -glob $::env(SLOW_LIBS) */wce_position_slow_*.lib]
+set stream [open $view]
+set text [read $stream]
+close $stream
+set arc_pattern {_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)}
+foreach pin { clk_smp clk_half } {
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr { $start + 1 }]]
+  set group [string range $text $start [expr { $end < 0 ? "end" : $end }]]
+  foreach kind { min max } {
+    if { $start < 0 || ![regexp $kind$arc_pattern $group -> arc($kind)] } {
+      error "clock tree: no ${kind}_clock_tree_path arc on $pin in $view"
+    }
+  }
+  set insertion($pin) [expr { ($arc(min) + $arc(max)) / 2.0 }]
+}
+
+# mean lag of the partitions' clk_half registers behind their clk_smp registers
+proc half_lag {} {
+  set lags {}
+  foreach partition $::partitions {
+    lappend lags [expr { [rise_arrival [get_pins $partition/clk_half]] + $::insertion(clk_half) \
+      - [rise_arrival [get_pins $partition/clk_smp]] - $::insertion(clk_smp) }]
+  }
+  return [mean $lags]
+}
+
+proc sink_arrival { pins } {
+  return [mean [lmap pin $pins { rise_arrival $pin }]]
+}
+
+# clock pins below an input pin of the tree
+proc sinks_below { iterm } {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+    return [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+  }
+  set pins {}
+  foreach load [[[$inst findITerm [expr { [string match *inv* $master] ? "Y" : "X" }]] getNet] getITerms] {
+    if { [$load isInputSignal] } {
+      lappend pins {*}[sinks_below $load]
+    }
+  }
+  return $pins
+}
+
+# buffers in front of a load, one at a time while each brings the measure
+# nearer its aim
+proc pad_load { load name measure aim } {
+  set block [ord::get_db_block]
+  lassign [[$load getInst] getLocation] x y
+  set error [expr { abs([{*}$measure] - $aim) }]
+  set added 0
+  set kept {}
+  while { $added < 12 } {
+    set net [$load getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_${added}_buffer]
+    set output [odb::dbNet_create $block ${name}_$added]
+    $output setSigType CLOCK
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $load connect $output
+    $buffer setLocation [expr { $x - ($added + 1) * 4000 }] $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set next [expr { abs([{*}$measure] - $aim) }]
+    if { $next >= $error } {
+      $load disconnect
+      $load connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    lappend kept $buffer $output
+    set error $next
+    incr added
+  }
+  foreach object $kept {
+    $object setDoNotTouch true
+  }
+  return $added
+}
+
+set_case_analysis 0 [get_ports test_mode]
+set before [half_lag]
+set others {}
+foreach name [dict keys $on_path] {
+  set inst [$block findInst $name]
+  set output [$inst findITerm [expr { [string match *inv* [[$inst getMaster] getName]] ? "Y" : "X" }]]
+  foreach load [[$output getNet] getITerms] {
+    if { [$load isInputSignal] && ![dict exists $on_path [[$load getInst] getName]]
+         && [lsearch -exact $partitions [[$load getInst] getName]] < 0 } {
+      set pins [sinks_below $load]
+      lappend others [list $load $pins [sink_arrival $pins]]
+    }
+  }
+}
+
+# detour cut off
+set head_input [$head findITerm A]
+set detour [$head_input getNet]
+$head_input disconnect
+set removed 0
+while { [llength [$detour getITerms]] == 1 } {
+  set inst [[lindex [$detour getITerms] 0] getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $detour
+  set detour $input
+  incr removed
+}
+
+# a cell of the smallest input load takes the branch off the mux output,
+# which the trunk to the top's clk_half registers shares
+lassign [$head getLocation] head_x head_y
+set feed_cell [expr { $inverted ? "sg13g2_inv_2" : "sg13g2_buf_2" }]
+set feeder [odb::dbInst_create $block [$db findMaster $feed_cell] partition_half_feed_buffer]
+set feed [odb::dbNet_create $block partition_half_feed]
+$feed setSigType CLOCK
+[$feeder findITerm A] connect $half_root
+[$feeder findITerm [expr { $inverted ? "Y" : "X" }]] connect $feed
+$feeder setLocation $head_x $head_y
+$feeder setPlacementStatus PLACED
+$head_input connect $feed
+estimate_parasitics -placement
+set stages [pad_load $head_input partition_half half_lag 0.0]
+$feeder setDoNotTouch true
+$feed setDoNotTouch true
+puts [format "clock tree: partitions' clk_half branch at %s, %d cells of the detour removed, %d buffers at its head; clk_half registers %.3f ns after clk_smp, %.3f ns before the change" \
+  [$head getName] $removed $stages [half_lag] $before]
+set index 0
+foreach other $others {
+  lassign $other load pins aim
+  set stages [pad_load $load partition_half_side_$index [list sink_arrival $pins] $aim]
+  puts [format "clock tree: %d sinks below %s/%s at %.3f ns, %.3f ns before the change, %d buffers" \
+    [llength $pins] [[$load getInst] getName] [[$load getMTerm] getName] [sink_arrival $pins] $aim $stages]
+  incr index
+}
+unset_case_analysis [get_ports test_mode]
+
 # chain end registers at the common leaf latency
 # The registers that enter and leave the partitions' chains sit beside the
 # partitions' east pins, far from every other clk_smp register of the top,
