@@ -18,6 +18,10 @@ CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 # repair on extracted wires after detailed routing, a command of laypnr's own
 ROUTED_REPAIR := tools/routed_repair.tcl
 
+# detailed routes of the metal-only change stage, with options of laypnr's own
+METAL_ROUTE_COMMANDS := tools/metal_route.tcl
+export METAL_ROUTE_COMMANDS
+
 # equivalence
 # the RTL as the reference of the equivalence check, scan outputs removed
 REFERENCE_RUN = $(SYNTHESIS_TOOL) ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
