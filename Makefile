@@ -483,3 +483,4 @@ flat-timing-fill:
 # hand-off views and deliverables
 include flow/handoff.mk
 include flow/agreement.mk
+include flow/metal_change.mk
