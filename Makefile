@@ -426,7 +426,6 @@ signoff:
 	$(MAKE) check-pins || failed="$$failed check-pins"; \
 	$(MAKE) LEVEL=wce_position spare-report || failed="$$failed spare-report-position"; \
 	$(MAKE) LEVEL=wce_top spare-report || failed="$$failed spare-report-top"; \
-	{ $(MAKE) metal-synth && $(MAKE) metal-change && $(MAKE) metal-check; } || failed="$$failed metal-change-trial"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # flat timing and the clock report

@@ -380,4 +380,4 @@ Gate inputs are tied to the island's tie-low cells, at most eight a cell since t
 
 Islands stand on a staggered grid. Rows of grid points lie one pitch apart from the core's lower edge, and the points of a row two pitches apart, shifted by one pitch from the row below, so that every point of the core lies within one pitch of a grid point, Manhattan. A grid point where no row or signal pin lies within the pitch gets no island, and each island goes into the nearest free place of two rows. Where a grid point finds no place, or a thin strip falls between grid points, further islands are placed where they cover most of the places still beyond 195 um. The pitch is 185 um at the partition and 180 um at the top, whose grid puts a column of islands in the west strip. The top's two channels without the clock branch and its rows above and below the partition column take no cells, so that no cell stands out of an island's reach there. The target is an island with the whole mix within 200 um of every placed standard cell, centre to centre. The partition's spares are bounded by its utilization. Its core of 3,298 sites held cells and memories at 52.2% in release 2.0, so the spares may take at most 0.6 point (7,180 um2), and the partition stays at or under 53% after the tree and hold repair. The islands of the partition serve all four positions, which are one layout. The script ``scripts/spare_report.py`` measures these figures on a level's final DEF and writes the list of spare cells for the hand-off.
 
-The eight revision cells of ID bits 7:0 (see the interface specification's Registers) stand beside the gate of the ID read path that they drive, the tie-low cell right beside the tie-high cell, fixed and kept.
+The eight revision cells of ID bits 7:0 (see the interface specification's Registers) stand where the placer put their tie-high cell, with the tie-low cell right beside it, fixed and kept. The placer leaves a tie-high cell without loads anywhere, so the pairs of the bits that read 0 stand at the west edge, about 1.9 mm from the ID read-path gate that they drive, and a change of such a bit reroutes that long wire.

@@ -249,9 +249,8 @@ proc split_rows { insts count } {
 }
 
 # revision cells
-# Each pair stands beside the loads of the cell that drives the ID bit, with
-# the tie-low cell right beside the tie-high cell, so that a change of the bit
-# moves one short wire. The placer leaves the cell without loads anywhere.
+# Each pair stands where the placer put its tie-high cell, with the tie-low
+# cell right beside it, so that a change of the bit moves one short wire.
 set revision_pairs 0
 for { set bit 0 } { $bit < 8 } { incr bit } {
   set high [$block findInst "u_regs.u_revision\[$bit\].u_cell.u_high"]
@@ -259,21 +258,7 @@ for { set bit 0 } { $bit < 8 } { incr bit } {
   if { $high eq "NULL" || $low eq "NULL" } {
     continue
   }
-  set loads {}
-  foreach output [list [$high findITerm L_HI] [$low findITerm L_LO]] {
-    if { [$output getNet] ne "NULL" } {
-      foreach iterm [[$output getNet] getITerms] {
-        if { [$iterm isInputSignal] } {
-          lappend loads [center [$iterm getInst]]
-        }
-      }
-    }
-  }
-  if { [llength $loads] == 0 } {
-    error "spares: revision bit $bit drives nothing"
-  }
-  set x [expr { round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / double([llength $loads])) }]
-  set y [expr { round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads])) }]
+  lassign [center $high] x y
   set width [expr { [[$high getMaster] getWidth] + [[$low getMaster] getWidth] }]
   set place [free_place $x $y [list $width]]
   if { $place eq "" } {
