@@ -64,10 +64,12 @@ HOLD_MARGIN := 0.1
 GLOBAL_ROUTE_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 SPARE_LEVEL_wce_position := position
 SPARE_LEVEL_wce_top := top
-SPARE_LEVEL ?= $(SPARE_LEVEL_$(LEVEL))
-SPARE_PITCH ?= 185
-SPARE_REACH ?= 195
-SPARE_ORIGIN_X ?= 10.08
+# set, not defaulted, since the sign-off target's levels inherit the exported
+# values of the level that called them
+SPARE_LEVEL := $(SPARE_LEVEL_$(LEVEL))
+SPARE_PITCH := 185
+SPARE_REACH := 195
+SPARE_ORIGIN_X := 10.08
 SPARE_DIODES := 4
 SPARE_EDGE_DIODES := 8
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
