@@ -3,6 +3,16 @@ Integration notes
 
 Bosten-WCE is handed to chip integration as one hard macro, ``wce_top``. It contains the four partitions ``u_position0`` to ``u_position3`` in a column along its west side, seventeen memories, and the top's own logic in the east region. The block has one supply pair, signal pins on its west and east edges only, and no pin on the north or south edge. The ports, registers and reset effects are given in the interface specification, and the clocks, floorplan and scan in the specification.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 is release 2.0 with spare cells, revision cells and a metal-only change stage designed into its base layers, so that a fix found after masks can be made in the metal and via layers alone. It keeps the function at every port, the 160 MS/s grade and its limits, the ports, the die, the pins, the partition outline, the memories and the scan structure of release 2.0, and replaces it in the chip without a change to the chip's floorplan. An integrator sees these changes.
+
+* ID reads 0x5743_4504. Bits 7:0 give the layout revision, 0x04, and a metal-only change of a later revision sets them by moving one connection of each revision cell (see the interface specification's Registers). Revisions 0x03 (release 2.0) and 0x04 are both signed off at 160 MS/s.
+* Each level holds spare islands, and ``make handoff`` lists every spare cell with its name, cell, place, island and, for flops, clock domain, clock net and scan chain (``wce_top_spares.csv`` and ``wce_position_spares.csv``). The spare flops are clocked, reset and on the scan chains as used flops are, so the chains are longer and the scan patterns of release 2.0 do not apply.
+* Both levels are new layouts. Their cells, wires, clock trees and scan order are new, so the views, timing models and parasitics of release 2.0 do not apply, and the chip's trees must be balanced against the figures of these notes (see Clocks).
+* A metal-only change of the top (``make metal-change``) keeps every cell, fill and diode of the release in place, reroutes only the nets that its statement file names, and is judged by its own sign-off configuration with a frozen table. The specification's section on metal-only changes gives the procedure.
+
 Changes in release 2.0
 ----------------------
 

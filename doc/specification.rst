@@ -381,3 +381,34 @@ Gate inputs are tied to the island's tie-low cells, at most eight a cell since t
 Islands stand on a staggered grid. Rows of grid points lie one pitch apart from the core's lower edge, and the points of a row two pitches apart, shifted by one pitch from the row below, so that every point of the core lies within one pitch of a grid point, Manhattan. A grid point where no row or signal pin lies within the pitch gets no island, and each island goes into the nearest free place of two rows. Where a grid point finds no place, or a thin strip falls between grid points, further islands are placed where they cover most of the places still beyond 195 um. The pitch is 185 um at the partition and 180 um at the top, whose grid puts a column of islands in the west strip. The top's two channels without the clock branch and its rows above and below the partition column take no cells, so that no cell stands out of an island's reach there. The target is an island with the whole mix within 200 um of every placed standard cell, centre to centre. The partition's spares are bounded by its utilization. Its core of 3,298 sites held cells and memories at 52.2% in release 2.0, so the spares may take at most 0.6 point (7,180 um2), and the partition stays at or under 53% after the tree and hold repair. The islands of the partition serve all four positions, which are one layout. The script ``scripts/spare_report.py`` measures these figures on a level's final DEF and writes the list of spare cells for the hand-off.
 
 The eight revision cells of ID bits 7:0 (see the interface specification's Registers) stand where the placer put their tie-high cell, with the tie-low cell right beside it, fixed and kept. The placer leaves a tie-high cell without loads anywhere, so the pairs of the bits that read 0 stand at the west edge, about 1.9 mm from the ID read-path gate that they drive, and a change of such a bit reroutes that long wire.
+
+Metal-only changes
+------------------
+
+A change after masks may use only what the base layers hold: the spare cells, the revision cells, and the tie cells and diodes of the islands. It may break and make connections, retire a cell by tying its inputs to an island tie cell and leaving its outputs open, and route the changed nets on Metal2 to TopMetal1. It may not add, move, resize or remove any cell, fill, tap or diode included, and it keeps the ports, pins and outline. A spare flop taken into use keeps its clock leaf, reset and scan chain. A change that needs no reset moves the flop's reset pin to the island's tie-high cell. A hold fix uses the island's delay cell, and a long or heavily loaded net its buffer of drive 4.
+
+A change is written as a statement file in ``eco/<variant>/layout.change``, one statement a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - effect
+   * - ``net NAME``
+     - a new net, such as the one between two spare gates
+   * - ``connect INST/PIN NET``
+     - the pin leaves its net, if any, for NET
+   * - ``connect INST/PIN to INST/PIN``
+     - the pin moves to the net of the second pin
+   * - ``disconnect INST/PIN``
+     - the pin is left open
+   * - ``retire INST TIE/PIN``
+     - every input of INST goes to the net of the tie cell's output, and every output is left open
+
+Any RTL or testbench change of the variant, the revision parameter and the testbench's expected ID at least, is a patch in ``eco/<variant>/`` that make applies to a copy of ``rtl/`` and ``tb/``. The variant's netlist for the sign-off command is synthesized from the patched copy (``make metal-synth``).
+
+``make metal-change`` applies the statement file to the released routed database of the top and refuses it if any line does not parse, if a name is unknown, if a cell was added, removed, moved or resized, or if a touched net ends with no driver or two, or a touched cell with an open input. Only the touched nets are routed, in a scratch session read from the DEF in which every other net is held as special wiring, since the router otherwise moves neighbouring nets and clock trunks. Antennas on the touched nets are mended with metal bridges first and then by connecting an island diode. The routes are spliced into the patched DEF, which gives the variant's database, netlist and GDS. The GDS takes the release's Activ fill back, since no base layer changes. ``make metal-check`` then lists every net whose wiring differs from the release and fails unless the list equals the statement file's nets, and compares the GDS with the release's layer by layer and fails on any difference outside the metal, via and metal-fill layers.
+
+A variant is judged by the sign-off command with its own configuration (``signoff/wce_top_160_trial.toml`` for the trial), which includes the top's limits and a ``[frozen]`` table whose start is the released DEF and which keeps the base layers, ports, pins, pin order and outline. ``make metal-judge`` runs the project's clock report, flat timing and strict antenna check on the variant, and no variant is taken without them.
+
+A change inside the partition needs more than the top's stage, which the project has not run. The partition is one layout placed four times, so a change of it changes all four positions. The stage would run on the partition's released database, and its views (abstract, timing models at each corner, each written in a session of its own, and parasitics) would be written again from the variant. The top's own metal would then be checked against the new abstract, and the top signed off again with the partition's new views, since its timing and its flat timing read them.
