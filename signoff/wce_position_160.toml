@@ -108,6 +108,11 @@ from = ["rd_addr"]
 modes = ["func"]
 reason = "ring address set before the request and taken only once the synchronized request is seen"
 
+# the revision cells instantiate the kit's tie cells in RTL, for which the
+# command writes no model
+[sim]
+models = ["tb/tie_cells.v"]
+
 [power]
 workload = "test=workload"
 

@@ -132,6 +132,11 @@ to = ["u_position*.cfg_offset", "u_position*.cfg_gain", "u_position*.cfg_final",
 modes = ["func"]
 reason = "configuration and ring address held while the arm or request is set, and taken inside the partition only after its synchronizer, as the partition's own sign-off checks"
 
+# the revision cells instantiate the kit's tie cells in RTL, for which the
+# command writes no model
+[sim]
+models = ["tb/tie_cells.v"]
+
 [power]
 workload = "test=workload"
 
