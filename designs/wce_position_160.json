@@ -66,9 +66,11 @@
       "rtl/wce_result_fifo.sv",
       "rtl/wce_result_stream.sv",
       "rtl/wce_ring_host.sv",
+      "rtl/wce_revision_bit.sv",
       "rtl/wce_regs.sv",
       "rtl/wce_ahb_slave.sv",
       "rtl/wce_top.sv",
+      "tb/tie_cells.v",
       "tb/wce_tb.sv"
     ],
     "inc": [],
