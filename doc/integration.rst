@@ -13,6 +13,46 @@ Release 2.1 is release 2.0 with spare cells, revision cells and a metal-only cha
 * Both levels are new layouts. Their cells, wires, clock trees and scan order are new, so the views, timing models and parasitics of release 2.0 do not apply, and the chip's trees must be balanced against the figures of these notes (see Clocks).
 * A metal-only change of the top (``make metal-change``) keeps every cell, fill and diode of the release in place, reroutes only the nets that its statement file names, and is judged by its own sign-off configuration with a frozen table. The specification's section on metal-only changes gives the procedure.
 
+The clock trees of both levels are new and deeper than in release 2.0. The chip's trees must be balanced against these figures, from the project's clock report and the sign-off command's clock check of run 28 (commit acfa99b), in ns, without derates for the insertion delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - clock
+     - insertion, slow, min / mean / max
+     - insertion, fast, min / mean / max
+     - mean to balance against, slow / typical / fast
+   * - ``clk_smp``
+     - clk_smp
+     - 4.456 / 4.538 / 4.744
+     - 1.808 / 1.902 / 1.936
+     - 4.401 / 2.724 / 1.814
+   * - ``clk_smp``
+     - clk_half
+     - 4.405 / 4.468 / 4.595
+     - 1.874 / 1.961 / 1.991
+     - 
+   * - ``clk_smp``
+     - clk_qtr
+     - 4.500 / 4.564 / 4.682
+     - 1.930 / 1.971 / 1.994
+     - 
+   * - ``hclk``
+     - hclk
+     - 3.559 / 3.672 / 3.802
+     - 1.484 / 1.536 / 1.561
+     - 3.590 / 2.243 / 1.510
+   * - ``test_clk``
+     - every register, in shift
+     - 4.289 / 4.404 / 4.765
+     - 1.815 / 1.910 / 1.944
+     - 4.381 / 2.756 / 1.880
+
+The means to balance against are those of the top's own port registers, which the port budgets count from (see Clocks for how the chip's tree uses them). Against release 2.0 they moved by +1.44 ns on clk_smp and +1.72 ns on hclk at the slow corner. Every insertion delay is within the 5.1 ns limit, but the acquisition clocks' and test_clk's are over the plan's 4.5 ns budget at the slow corner. The hclk tree now also reaches an island in the middle channel, whose spare hclk flop drew a synchronizer of ring position 2 into the west strip (runs, "Spare islands and revision cells"). Flat timing across both levels (``make flat-timing``, run 28) gives the top's port paths at least +0.439 ns of setup and +0.105 ns of hold against their budgets, on the top's timing views. The sign-off command measures 19.49 mW for a partition and 100.87 mW for the whole block in the testbench's sustained workload (release 2.0: 18.97 and 95.18 mW), and static IR drops of 0.042% in a partition and 0.127% in the top.
+
+The sections below give the figures of release 2.0 wherever they name the layouts of commit 161c2be; the pins, the die, the port budgets in ns, the resets, the scan ports and the memories are the same in release 2.1, while insertion delays, means, timing-model arcs, chain lengths, power and IR drop are those of the table above and of the README's table.
+
 Changes in release 2.0
 ----------------------
 

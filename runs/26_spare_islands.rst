@@ -61,6 +61,6 @@ Layouts of commit a39ecc8 (partition from the same folder), before and after the
      - 2.03 ns
      - 3.41 ns
 
-The top's setup figure fell by 0.38 ns and its flat setup by 0.21 ns, both still met. The hclk tree grew by 1.4 ns, within its 3.5 ns budget. On the next layout of the top (record "Crossing pair and test_clk skew") the same growth was traced to an island in the middle channel that had taken an hclk flop: its scan neighbours pulled the synchronizer ``u_ring.g_ack_sync[2]`` into the west strip, and the hclk tree reached across the die to both. On this layout the cause was not traced.
+The top's setup figure fell by 0.38 ns and its flat setup by 0.21 ns, both still met. The hclk tree grew by 1.4 ns, within its 3.5 ns budget: islands 31 and 32 in the middle channel took hclk flops, since few registers stood near them at the first placement, and their scan neighbours drew the synchronizer ``u_ring.g_ack_sync[2]`` into the channel (``q`` at x = 434 um) and the west strip (``stage1`` at x = 23 um), so the hclk tree reaches across the die to them. Giving islands with few registers near them a clk_smp flop was tried on a later layout, but that layout was given up for the reason in the record "Crossing pair and test_clk skew", so the flop domains stay as they are.
 
 The partition's sign-off run failed only on the record check (power 19.52 mW against 18.97 recorded). The top's run failed the design check on a synthesis switch in the revision cell wrapper, which was removed without a change to the netlist (commit 4901359), and the record check, and its drc, lvs, power, ir and levels checks could not run, because the partition's run had been given an output folder of its own.

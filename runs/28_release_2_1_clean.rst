@@ -1,0 +1,68 @@
+Release 2.1 from a clean checkout
+=================================
+
+``make signoff`` ran from a clean checkout of commit acfa99b into an empty build folder at 8 threads (run 28). Both levels gave SIGNOFF PASS, and every project check passed but two, which stand in ``signoff/pending``: flat timing with the GDS's fill, and the top's share of spare cells. Release 2.1 is therefore not signed off.
+
+Four earlier clean runs of the candidate stopped or failed on faults of the flow and were given up, which is why this one is run 28:
+
+* commit 163b59f: the top's stages inherited the partition's exported ``SPARE_LEVEL``, so the top's islands were named ``spare_position_N`` (fixed in commit aac3816, spare settings set rather than defaulted);
+* commit aac3816: the sign-off command writes simulation models only for kit cells with inputs, so the bench did not build with the revision cells' tie cells (fixed in commit ccca5bd with ``tb/tie_cells.v`` under ``[sim] models``);
+* commit ccca5bd: the partition's runs through the top get no model of a cell that only the top instantiates, so the partition's bench, coverage and mutants still failed (fixed in commit 0cc2638, the wrapper and the models among the partition's testbench files); the top gave 29 of 30 checks, failing only ``levels`` on the partition's report;
+* commit b55f374: both levels' layouts as at commit a39ecc8; flat timing with the fill missed by 0.047 ns on the paths from ``u_ring_control.rings_frozen`` into ``u_ring2``'s read enable, which carried seven delay cells of the partition's hold repair. Commit acfa99b takes back the hold buffers that routing made unnecessary (53 of 133 on paths under 1.0 ns of setup slack).
+
+The partition's ECO change altered its timing views in the fifth digit. With the views the top's stages run again, and the top came out a new layout: its trees are about 0.8 ns deeper than on the layouts of commit b55f374 (clk_smp 4.74 ns at most, slow, against 3.96 ns), within the 5.1 ns limit but over the plan's 4.5 ns.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 25)
+     - release 2.1 candidate (run 28)
+   * - sign-off command, partition / top
+     - PASS (29) / PASS (30)
+     - PASS (29) / PASS (30)
+   * - setup / hold, partition
+     - +0.330 / +0.096 ns
+     - +0.342 / +0.098 ns
+   * - setup / hold, top
+     - +1.244 / +0.047 ns
+     - +0.238 / +0.111 ns
+   * - flat, between registers, setup func slow / hold shift fast
+     - +0.247 / +0.068 ns
+     - +0.002 / +0.092 ns
+   * - flat with the fill, setup func slow
+     - +0.184 ns
+     - -0.120 ns, missed (``u_packer.pair_ready`` into ``u_packer.word``)
+   * - insertion max, slow: clk_smp, hclk, test_clk in shift
+     - 3.33, 2.03, 3.44 ns
+     - 4.74, 3.80, 4.77 ns
+   * - skew: clk_smp func slow, test_clk shift slow
+     - 0.33, 0.47 ns
+     - 0.29, 0.48 ns
+   * - clk_half against clk_smp at crossing registers, slow / fast
+     - 0.54 / 0.28 ns
+     - 0.263 / 0.160 ns
+   * - power, partition / top
+     - 18.97 / 95.18 mW
+     - 19.49 / 100.87 mW
+   * - spare cells, partition / top
+     - 
+     - 627, 6,984 um2, 52.91 % / 1,765 of 49,460 (3.57 %), missed
+   * - largest distance to an island, partition / top
+     - 
+     - 189.7 / 192.8 um
+
+The clock report with the fill did not run, since ``make flat-timing-fill`` stops at its failed flat case. The other project checks passed: ``make divider-sim``, ``make trig-pulse``, ``make reset-xcheck``, ``make reset-powerup`` (27 start states, 5 directed), ``make check-floorplan`` at both levels, ``make scan-shift`` at both levels, ``make flat-timing``, ``make clock-report``, ``make equivalence-final`` (both levels equivalent), ANTENNA_LINE, the clock-arrival tables, the hand-off views with the spare lists, ``make check-pins`` and the partition's spare report.
+
+Worst flat paths with the fill, slow corner, func:
+
+.. code-block:: text
+
+   -0.120  u_position1/u_packer.pair_ready$_DFFE_PP0P_/Q                 u_position1/u_packer.word[54]$_DFF_PP0_/D
+   -0.114  u_position2/u_packer.pair_ready$_DFFE_PP0P_/Q                 u_position2/u_packer.word[54]$_DFF_PP0_/D
+   -0.111  u_position1/u_packer.pair_ready$_DFFE_PP0P_/Q                 u_position1/u_packer.word[50]$_DFF_PP0_/D
+
+These start on clk_smp and end on clk_half inside the partitions, where the partition's own constraints keep 0.35 ns for the top's part of the skew between the two pins. In flat timing both clocks come from the root through trees that part at once, and with 5% OCV on 3 to 4 ns of separate tree each, the top takes more than that margin.
