@@ -482,27 +482,27 @@ The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchr
      - shift, slow
      - shift, fast
    * - clk_smp and clk_half
-     - 0.541
-     - 0.283
-     - 0.403
-     - 0.224
-   * - clk_smp and clk_qtr
-     - 0.140
-     - 0.091
+     - 0.263
+     - 0.160
+     - 0.401
      - 0.102
-     - 0.033
+   * - clk_smp and clk_qtr
+     - 0.183
+     - 0.155
+     - 0.175
+     - 0.097
    * - clk_half and clk_qtr
-     - 0.124
-     - 0.085
-     - 0.122
-     - 0.084
+     - 0.259
+     - 0.072
+     - 0.094
+     - 0.048
    * - hclk and any other
      - no limit
      - no limit
      - no limit
      - no limit
 
-Every pair held to the limit is within it. The widest, 0.541 ns in func at the slow corner, lies inside ``u_position0`` between ``u_config.gain[45]`` on clk_smp and ``u_energy.product_a[9]`` on clk_half, and is over the plan's target of 0.45 ns (0.297 ns on the layouts of run 23).
+These are the widest pairs on the layouts of commit acfa99b (run 28); the tables in ``doc/clock_arrival/`` are from the same run. Every pair held to the limit is within it and within the plan's target of 0.45 ns. The widest, 0.401 ns in shift at the slow corner, lies between the chain entry register ``scan_entry_6`` on clk_smp and a spare clk_half flop of ``u_position3``; in func it is 0.263 ns between the same pair (0.541 ns at release 2.0, inside ``u_position0``).
 
 Fill and density
 ----------------
