@@ -55,7 +55,7 @@ Figures
      - 
      - 189.7 / 192.8 um
 
-The clock report with the fill did not run, since ``make flat-timing-fill`` stops at its failed flat case. The other project checks passed: ``make divider-sim``, ``make trig-pulse``, ``make reset-xcheck``, ``make reset-powerup`` (27 start states, 5 directed), ``make check-floorplan`` at both levels, ``make scan-shift`` at both levels, ``make flat-timing``, ``make clock-report``, ``make equivalence-final`` (both levels equivalent), ANTENNA_LINE, the clock-arrival tables, the hand-off views with the spare lists, ``make check-pins`` and the partition's spare report.
+The clock report with the fill did not run, since ``make flat-timing-fill`` stops at its failed flat case. The other project checks passed: ``make divider-sim``, ``make trig-pulse``, ``make reset-xcheck``, ``make reset-powerup`` (27 start states, 5 directed), ``make check-floorplan`` at both levels, ``make scan-shift`` at both levels, ``make flat-timing``, ``make clock-report``, ``make equivalence-final`` (both levels equivalent), ``make antenna-strict`` (no marker in 31 rules), the clock-arrival tables, the hand-off views with the spare lists, ``make check-pins`` and the partition's spare report.
 
 Worst flat paths with the fill, slow corner, func:
 
@@ -66,3 +66,52 @@ Worst flat paths with the fill, slow corner, func:
    -0.111  u_position1/u_packer.pair_ready$_DFFE_PP0P_/Q                 u_position1/u_packer.word[50]$_DFF_PP0_/D
 
 These start on clk_smp and end on clk_half inside the partitions, where the partition's own constraints keep 0.35 ns for the top's part of the skew between the two pins. In flat timing both clocks come from the root through trees that part at once, and with 5% OCV on 3 to 4 ns of separate tree each, the top takes more than that margin.
+
+Release runs
+------------
+
+``signoff run --release`` then ran at both levels on the layouts of run 28, each with its own ``--out``, and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS wce_position_160: 30 passed; not applicable: fr
+   SIGNOFF PASS wce_top_160: 31 passed; not applicable: frozen,
+
+The top's release run, check by check:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 65 s
+   PASS  grid         7 of 7 items passed, 144 s
+   PASS  parasitics   3 of 3 items passed, 179 s
+   PASS  electrical   19 of 19 items passed, 179 s
+   PASS  slack        42 of 42 items passed, 181 s
+   PASS  corners      12 of 12 items passed, 183 s
+   PASS  antenna      1 of 1 items passed, 209 s
+   PASS  coverage     4 of 4 items passed, 314 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  bench        17 of 17 items passed, 370 s
+   PASS  constrained  19 of 19 items passed, 396 s
+   PASS  clocks       16 of 16 items passed, 400 s
+   PASS  exceptions   3 of 3 items passed, 413 s
+   PASS  routing      6 of 6 items passed, 480 s
+   PASS  sdc          22 of 22 items passed, 511 s
+   PASS  crossings    11 of 11 items passed, 604 s
+   PASS  power        4 of 4 items passed, 615 s
+   PASS  macros       15 of 15 items passed, 627 s
+   PASS  ir           2 of 2 items passed, 809 s
+   PASS  lvs          12 of 12 items passed, 1011 s
+   PASS  gatesim      24 of 24 items passed, 1065 s
+   PASS  mutants      2 of 2 items passed, 1501 s
+   PASS  rtl          7 of 7 items passed, 1585 s
+   PASS  drc          3 of 3 items passed, 1672 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
