@@ -330,7 +330,7 @@ kit-drc:
 	cp $(KIT_DRC_GDS) $(KIT_DRC_DIR)/wce_top.gds
 	sha256sum $(KIT_DRC_GDS) | tee $(KIT_DRC_DIR)/gds.sha
 	cd $(KIT_DRC_DIR) && { timeout 21600 $(PYTHON_EXE) $(KIT_DRC) --path=wce_top.gds --topcell=wce_top --mp=$(KIT_DRC_PARTS) \
-	  --density_thr=2 --run_dir=run > drc.log 2>&1; echo "deck exit $$?" | tee deck.status; }
+	  --density_thr=2 --run_dir=run > drc.log 2>&1 && status=0 || status=$$?; echo "deck exit $$status" | tee deck.status; }
 	$(PYTHON_EXE) scripts/kit_drc_report.py $(KIT_DRC_DIR)/run $(KIT_DRC_DIR)/drc.log $(KIT_DRC_DIR)/wce_top.gds | tee $(KIT_DRC_DIR)/summary.txt
 
 check-kit-drc-bad-input:
