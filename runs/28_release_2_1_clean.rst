@@ -115,3 +115,10 @@ The top's release run, check by check:
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
+
+Kit deck and bad inputs
+-----------------------
+
+The kit's full DRC deck, extra and density rules included, ran on the top's GDS of run 28 (sha256 cb4be6ee39a34a63) in 122 min and marked 1,024 ``metal1_pin_Offgrid`` shapes, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, and nothing else. ``make kit-drc`` stopped once the deck exited non-zero, so its report ran by hand with the target's command (``kit_drc: PASS (1024 markers, all inside the kit memories)``); commit a869cab makes the target keep the status.
+
+On these layouts every bad input of ``make check-bad-inputs`` failed its check as designed (floorplan, divider, reset, power-up with its 5 directed states, scan, clock tables, top floorplan, fill, trig pulse, bench ID, stage stop, pins, spare report), except the timing agreement's, which needs ``make timing-agreement``, not run on this release; the target stops there, and the later ones were run one by one. The metal-only change stage's bad inputs ran on release 2.0's top and its test change and each failed as designed. CI (``.ci/run``) passed at commit 7074e5d in 758 s.
