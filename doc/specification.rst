@@ -254,7 +254,7 @@ A partition's configuration registers accept writes only while its arm bit is cl
 
 A partition holds its re-arm after a packet while a host ring read is pending. The top cannot produce that case. It sends a ring read only while the position's ARM bit is 0 and holds the AHB transfer with wait states until the reply, and the ARM bit can be set again only after the acknowledge has fallen at the end of the packet. The partition's synchronized arm also falls within three clk_smp cycles of the ARM bit, before a request raised after it can pass the bridge's two clk_half synchronizer stages. The interface specification gives the full argument under Where requests meet, and the selector's branch for this wait is excluded from coverage with it.
 
-Inside a partition, clk_smp registers feed clk_half registers and back. The partition is hardened alone with its two clock pins arriving together, but at the top the two clocks separate at the root and travel up to about 2.5 ns apart before the pins. The partition's constraints therefore carry an inter-clock hold uncertainty of the top's share of the crossing skew plus its OCV, so that hold repaired inside the block holds flat.
+Inside a partition, clk_smp registers feed clk_half registers and back. The partition is hardened alone with its two clock pins arriving together, but at the top the two clocks separate at the root and travel up to about 2.5 ns apart before the pins. The partition's constraints therefore carry an inter-clock hold uncertainty of the top's share of the crossing skew plus its OCV, so that hold repaired inside the block holds flat. The partition's clk_half tree, with about 3,200 sinks against about 700 of clk_smp, comes out about 0.6 ns deeper at the slow corner. Buffers of drive 8 at the clk_smp pin, added one at a time after the tree while each brings the two trees' mean arrivals closer, make the two trees equally deep. Without them the top brings clk_half to the pin that much earlier than clk_smp to balance the registers, and the block, timed alone with both pins at zero, gains that difference in setup and loses it in hold on its paths between the two clocks. Its hold repair then put delay cells on paths that flat timing sees without the gain.
 
 Clock distribution and budget
 -----------------------------
