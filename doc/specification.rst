@@ -287,7 +287,7 @@ The divider and clock muxes sit at the clk_smp pin at the west edge, mid-height.
 
 Skew and insertion delay are measured flat across the levels, in both modes and at the slow and fast corners, by the project's own script, which also writes the report of clock arrival at every inter-domain register. Skew is the latest minus the earliest arrival over every register and memory clock pin of a clock, both levels together. The divider's registers, which are clocked at the root by design, are listed apart. The kit's memories have fast views at -55 C only, so the fast corner combines -40 C cells with -55 C memories.
 
-The tree builder balances the top's registers with the partitions' registers through their views, but the registers that enter and leave the partitions' chains stand alone beside the partitions' east pins, far from any other clk_smp register of the top, and were reached up to 0.6 ns late. Each is therefore moved up its own branch to the net whose arrival comes nearest the mean of the top's clk_smp registers, once after the tree on estimated wires and again in the ECO stage on extracted wires. A branch point may lie up to 100 um from the register, or 250 um where it is a buffer of drive 8 or 16, so that the clock edge stays within the slew limit. The ``test_clk`` trunk has four stages, shorter than the hclk tree needs, and buffers are added beside the hclk mux after the tree and again in the ECO stage, while each brings the mean ``test_clk`` arrival at the hclk registers closer to that at the acquisition registers.
+The tree builder balances the top's registers with the partitions' registers through their views, but the registers that enter and leave the partitions' chains stand alone beside the partitions' east pins, far from any other clk_smp register of the top, and were reached up to 0.6 ns late. Each is therefore moved up its own branch to the net whose arrival comes nearest the mean of the top's other registers of the three acquisition clocks, once after the tree on estimated wires and again in the ECO stage on extracted wires. The west strip's clk_smp registers alone give a target that is 0.2 to 0.4 ns later than the partitions' registers, which the chain ends feed. A branch point may lie up to 100 um from the register, or 300 um where it is a buffer of drive 8 or 16, so that the clock edge stays within the slew limit. The ``test_clk`` trunk has four stages, shorter than the hclk tree needs, and buffers are added beside the hclk mux after the tree and again in the ECO stage, while each brings the mean ``test_clk`` arrival at the hclk registers closer to that at the acquisition registers.
 
 Floorplan
 ---------

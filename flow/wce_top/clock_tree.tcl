@@ -127,7 +127,7 @@ proc mean { values } {
 # Manhattan distance between two cells, in microns
 # A branch point farther than 100 um would reach the register through a long
 # wire and slow its clock edge past the 150 ps limit, as a buffer of the
-# smallest drive did over 265 um. A buffer of drive 8 or 16 may reach 250 um,
+# smallest drive did over 265 um. A buffer of drive 8 or 16 may reach 300 um,
 # which the two chain entry registers at the south end need.
 proc reach { first second } {
   lassign [$first getLocation] x1 y1
@@ -136,7 +136,7 @@ proc reach { first second } {
 }
 proc reach_limit { driver } {
   if { [regexp {^sg13g2_buf_(8|16)$} [[$driver getMaster] getName]] } {
-    return 250.0
+    return 300.0
   }
   return 100.0
 }
@@ -149,27 +149,24 @@ estimate_parasitics -placement
 # partitions' east pins, far from every other clk_smp register of the top,
 # and the tree reached them through branches up to 0.7 ns later than the
 # rest. Each is moved up its own branch to the net whose arrival comes
-# nearest the mean of the top's other clk_smp registers, which the tree has
-# balanced with the partitions' registers.
+# nearest the mean of the top's other registers of the three acquisition
+# clocks. The west strip's clk_smp registers alone make a late target: in
+# shift they came out 0.2 to 0.4 ns after the partitions' registers, which
+# the chain ends feed.
 set_case_analysis 0 [get_ports test_mode]
-# clk_smp also reaches the divided trees through their clock gates, so their
-# registers are left out by name
-set divided [dict create]
-foreach pin [all_registers -clock {clk_half clk_qtr} -clock_pins] {
-  dict set divided [get_full_name $pin] 1
-}
 set others {}
-foreach pin [all_registers -clock clk_smp -clock_pins] {
-  if { [dict exists $divided [get_full_name $pin]] } {
+foreach pin [all_registers -clock {clk_smp clk_half clk_qtr} -clock_pins] {
+  set name [get_full_name $pin]
+  set inst [$block findInst [string range $name 0 [expr { [string last / $name] - 1 }]]]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
     continue
   }
-  set name [get_full_name $pin]
   if { ![regexp {^(scan_entry|scan_exit|u_clocks\.count)} $name] } {
     lappend others [rise_arrival $pin]
   }
 }
 set target [mean $others]
-puts [format "clock tree: chain end target %.3f ns from %d clk_smp registers" $target [llength $others]]
+puts [format "clock tree: chain end target %.3f ns from %d acquisition registers" $target [llength $others]]
 foreach inst [$block getInsts] {
   if { ![regexp {^scan_(entry|exit)_[0-9]+$} [$inst getName]] } {
     continue

@@ -19,7 +19,7 @@ proc mean { values } {
 # Manhattan distance between two cells, in microns
 # A branch point farther than 100 um would reach the register through a long
 # wire and slow its clock edge past the 150 ps limit, as a buffer of the
-# smallest drive did over 265 um. A buffer of drive 8 or 16 may reach 250 um,
+# smallest drive did over 265 um. A buffer of drive 8 or 16 may reach 300 um,
 # which the two chain entry registers at the south end need.
 proc reach { first second } {
   lassign [$first getLocation] x1 y1
@@ -28,7 +28,7 @@ proc reach { first second } {
 }
 proc reach_limit { driver } {
   if { [regexp {^sg13g2_buf_(8|16)$} [[$driver getMaster] getName]] } {
-    return 250.0
+    return 300.0
   }
   return 100.0
 }
@@ -39,21 +39,17 @@ proc pin_of { iterm } {
 
 # chain end registers on the routed trees
 # The tree step placed them by estimated wires. On the extracted ones each is
-# moved up or down its own branch to the net whose arrival comes nearest the
-# mean of the top's other clk_smp registers.
+# moved up its own branch to the net whose arrival comes nearest the mean of
+# the top's other registers of the three acquisition clocks.
 set_case_analysis 0 [get_ports test_mode]
-# clk_smp also reaches the divided trees through their clock gates, so their
-# registers are left out by name
-set divided [dict create]
-foreach pin [all_registers -clock {clk_half clk_qtr} -clock_pins] {
-  dict set divided [get_full_name $pin] 1
-}
 set others {}
-foreach pin [all_registers -clock clk_smp -clock_pins] {
-  if { [dict exists $divided [get_full_name $pin]] } {
+foreach pin [all_registers -clock {clk_smp clk_half clk_qtr} -clock_pins] {
+  set name [get_full_name $pin]
+  set inst [$block findInst [string range $name 0 [expr { [string last / $name] - 1 }]]]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
     continue
   }
-  if { ![regexp {^(scan_entry|scan_exit|u_clocks\.count)} [get_full_name $pin]] } {
+  if { ![regexp {^(scan_entry|scan_exit|u_clocks\.count)} $name] } {
     lappend others [rise_arrival $pin]
   }
 }
