@@ -373,10 +373,10 @@ From release 2.1 the base layers of both levels hold spare cells, so that a fix 
      - 4, or 8 in the top's islands beside the partitions' east edges
      - antenna repair of a changed net, since no diode can be added
    * - sg13g2_tielo, sg13g2_tiehi
-     - 1 tie-low for every 8 tied inputs, 1 tie-high
+     - 1 tie-high for 7 gate inputs, 1 tie-low for every 8 further tied inputs
      - tied inputs of unused gates, and a reset pin that a change releases
 
-Gate inputs are tied to the island's tie-low cells, at most eight a cell since the kit's fanout limit of 8 holds for tie nets too, and gate outputs are open. Gates, diodes and ties are kept from repair and resizing. Spare flops are wired as used flops are: the clock pin on the net of the domain around them, so that the tree builder counts them among its leaves, the reset pin on that domain's reset net, D tied low, and the scan input and enable on their region's chain. A spare flop taken into use therefore keeps its clock, reset and chain. A change that needs no reset moves the reset pin to the island's tie-high cell. An island carries a flop of the domain that holds most of the 24 registers nearest to it, and a flop of a second domain that holds at least 30% of them, so that an island where two domains meet (the partition's packer, the top's segment writers and FIFO) has one of each. The islands in the top's west strip thus carry clk_smp flops, where a flop of another domain would get a much earlier clock than the rest of its tree.
+Gate inputs are tied to the island's tie cells, at most eight a cell since the kit's fanout limit of 8 holds for tie nets too, and gate outputs are open. The tie-high cell takes the last seven gate inputs of the island, which leaves it one load for a reset pin that a change moves to it, and the other gate inputs and the flops' D inputs go to tie-low cells. Gates, diodes and ties are kept from repair and resizing. Spare flops are wired as used flops are: the clock pin on the net of the domain around them, so that the tree builder counts them among its leaves, the reset pin on that domain's reset net, D tied low, and the scan input and enable on their region's chain. A spare flop taken into use therefore keeps its clock, reset and chain. A change that needs no reset moves the reset pin to the island's tie-high cell. An island carries a flop of the domain that holds most of the 24 registers nearest to it, and a flop of a second domain that holds at least 30% of them, so that an island where two domains meet (the partition's packer, the top's segment writers and FIFO) has one of each. The islands in the top's west strip thus carry clk_smp flops, where a flop of another domain would get a much earlier clock than the rest of its tree.
 
 Islands stand on a staggered grid. Rows of grid points lie one pitch apart from the core's lower edge, and the points of a row two pitches apart, shifted by one pitch from the row below, so that every point of the core lies within one pitch of a grid point, Manhattan. A grid point where no row or signal pin lies within the pitch gets no island, and each island goes into the nearest free place of two rows. Where a grid point finds no place, or a thin strip falls between grid points, further islands are placed where they cover most of the places still beyond 195 um. The pitch is 185 um at the partition and 180 um at the top, whose grid puts a column of islands in the west strip. The top's two channels without the clock branch and its rows above and below the partition column take no cells, so that no cell stands out of an island's reach there. The target is an island with the whole mix within 200 um of every placed standard cell, centre to centre. The partition's spares are bounded by its utilization. Its core of 3,298 sites held cells and memories at 52.2% in release 2.0, so the spares may take at most 0.6 point (7,180 um2), and the partition stays at or under 53% after the tree and hold repair. The islands of the partition serve all four positions, which are one layout. The script ``scripts/spare_report.py`` measures these figures on a level's final DEF and writes the list of spare cells for the hand-off.
 

@@ -446,7 +446,8 @@ while { 1 } {
 
   set prefix "spare_${level}_$island"
   set insts {}
-  set inputs {}
+  set gate_inputs {}
+  set flop_inputs {}
   set letters {a b c d e f g h}
   set made [dict create]
   foreach gate $island_gates {
@@ -456,7 +457,7 @@ while { 1 } {
     lappend insts $inst
     foreach iterm [$inst getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend inputs $iterm
+        lappend gate_inputs $iterm
       }
     }
   }
@@ -468,7 +469,7 @@ while { 1 } {
     [$flop findITerm RESET_B] connect $reset
     [$flop findITerm SCE] connect $enable
     [$flop findITerm Q] connect [odb::dbNet_create $block "${prefix}_${flop_cell}_${domain}_q"]
-    lappend inputs [$flop findITerm D]
+    lappend flop_inputs [$flop findITerm D]
     lappend flops $flop
   }
   for { set index 0 } { $index < $diode_count } { incr index } {
@@ -476,20 +477,33 @@ while { 1 } {
     lappend insts $inst
   }
 
-  # tie cells of eight loads each, and one tie-high for a reset pin
+  # tie cells of eight loads each
+  # The tie-high takes the last gate inputs, one short of its limit, so that
+  # a change can still move a reset pin onto it. The flops' data inputs stay
+  # low.
+  set high_count [expr { $tie_fanout - 1 }]
+  set high_inputs [lrange $gate_inputs end-[expr { $high_count - 1 }] end]
+  set low_inputs [concat [lrange $gate_inputs 0 end-$high_count] $flop_inputs]
   set ties {}
-  for { set first 0 } { $first < [llength $inputs] } { incr first $tie_fanout } {
+  for { set first 0 } { $first < [llength $low_inputs] } { incr first $tie_fanout } {
     set index [llength $ties]
     set tie [new_cell "${prefix}_tielo[expr { $index == 0 ? {} : "_$index" }]" tielo]
     set net [odb::dbNet_create $block "${prefix}_low[expr { $index == 0 ? {} : "_$index" }]"]
     [$tie findITerm L_LO] connect $net
-    foreach iterm [lrange $inputs $first [expr { $first + $tie_fanout - 1 }]] {
+    foreach iterm [lrange $low_inputs $first [expr { $first + $tie_fanout - 1 }]] {
       $iterm connect $net
     }
     $net setDoNotTouch true
     lappend ties $tie
   }
-  lappend ties [new_cell "${prefix}_tiehi" tiehi]
+  set tie [new_cell "${prefix}_tiehi" tiehi]
+  set net [odb::dbNet_create $block "${prefix}_high"]
+  [$tie findITerm L_HI] connect $net
+  foreach iterm $high_inputs {
+    $iterm connect $net
+  }
+  $net setDoNotTouch true
+  lappend ties $tie
   foreach inst [concat $insts $ties] {
     $inst setDoNotTouch true
   }
