@@ -6,7 +6,7 @@ connect _31177_/B_N to u_regs.u_revision[0].u_cell.u_high/L_HI
 # a clone: the island's clk_qtr flop, on the register's reset net and on a
 # clock leaf beside its own, takes its next state and one of its loads
 connect spare_top_28_sdfrbpq_1_clk_qtr/D to u_writer3.complete_count[3]$_DFF_PP0_/D
-connect _44633_/A to spare_top_28_sdfrbpq_1_clk_qtr/Q
+connect remap8932/C to spare_top_28_sdfrbpq_1_clk_qtr/Q
 
 # an AND2 of a logic cone rebuilt as a NAND2 and an inverter of the island
 net trial_and_inner
