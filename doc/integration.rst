@@ -13,7 +13,7 @@ Release 2.1 is release 2.0 with spare cells, revision cells and a metal-only cha
 * Both levels are new layouts. Their cells, wires, clock trees and scan order are new, so the views, timing models and parasitics of release 2.0 do not apply, and the chip's trees must be balanced against the figures of these notes (see Clocks).
 * A metal-only change of the top (``make metal-change``) keeps every cell, fill and diode of the release in place, reroutes only the nets that its statement file names, and is judged by its own sign-off configuration with a frozen table. The specification's section on metal-only changes gives the procedure.
 
-The clock trees of both levels are new and deeper than in release 2.0. The chip's trees must be balanced against these figures, from the project's clock report and the sign-off command's clock check of run 28 (commit acfa99b), in ns, without derates for the insertion delays:
+The clock trees of both levels are new. The chip's trees must be balanced against these figures, from the project's clock report and the sign-off command's clock check of run 35 (commit 8693b10), in ns, without derates for the insertion delays:
 
 .. list-table::
    :header-rows: 1
@@ -25,31 +25,31 @@ The clock trees of both levels are new and deeper than in release 2.0. The chip'
      - mean to balance against, slow / typical / fast
    * - ``clk_smp``
      - clk_smp
-     - 4.456 / 4.538 / 4.744
-     - 1.808 / 1.902 / 1.936
-     - 4.401 / 2.724 / 1.814
+     - 3.609 / 3.770 / 3.855
+     - 1.525 / 1.660 / 1.691
+     - 3.567 / 2.257 / 1.541
    * - ``clk_smp``
      - clk_half
-     - 4.405 / 4.468 / 4.595
-     - 1.874 / 1.961 / 1.991
+     - 3.607 / 3.774 / 3.845
+     - 1.524 / 1.667 / 1.696
      - 
    * - ``clk_smp``
      - clk_qtr
-     - 4.500 / 4.564 / 4.682
-     - 1.930 / 1.971 / 1.994
+     - 3.659 / 3.725 / 3.843
+     - 1.602 / 1.634 / 1.659
      - 
    * - ``hclk``
      - hclk
-     - 3.559 / 3.672 / 3.802
-     - 1.484 / 1.536 / 1.561
-     - 3.590 / 2.243 / 1.510
+     - 2.788 / 2.902 / 3.048
+     - 1.134 / 1.206 / 1.256
+     - 2.829 / 1.777 / 1.183
    * - ``test_clk``
      - every register, in shift
-     - 4.289 / 4.404 / 4.765
-     - 1.815 / 1.910 / 1.944
-     - 4.381 / 2.756 / 1.880
+     - 3.479 / 3.663 / 3.873
+     - 1.420 / 1.611 / 1.698
+     - 3.523 / 2.243 / 1.532
 
-The means to balance against are those of the top's own port registers, which the port budgets count from (see Clocks for how the chip's tree uses them). Against release 2.0 they moved by +1.44 ns on clk_smp and +1.72 ns on hclk at the slow corner. Every insertion delay is within the 5.1 ns limit, but the acquisition clocks' and test_clk's are over the plan's 4.5 ns budget at the slow corner. The hclk tree now also reaches an island in the middle channel, whose spare hclk flop drew a synchronizer of ring position 2 into the west strip (runs, "Spare islands and revision cells"). Flat timing across both levels (``make flat-timing``, run 28) gives the top's port paths at least +0.439 ns of setup and +0.105 ns of hold against their budgets, on the top's timing views. The sign-off command measures 19.49 mW for a partition and 100.87 mW for the whole block in the testbench's sustained workload (release 2.0: 18.97 and 95.18 mW), and static IR drops of 0.042% in a partition and 0.127% in the top.
+The means to balance against are those of the top's own port registers, which the port budgets count from (see Clocks for how the chip's tree uses them). Against release 2.0 they moved by +0.61 ns on clk_smp and +0.96 ns on hclk at the slow corner. Every insertion delay is within the 5.1 ns limit and within the plan's budgets of 4.5 ns and, for hclk, 3.5 ns. Inside each partition, buffers at the clk_smp pin make its clk_smp tree as deep as its clk_half tree, so the top brings both clocks to the partition's pins together. The hclk tree also reaches islands in the middle channel, whose spare hclk flops draw a synchronizer of ring position 2 into that channel (runs, "Spare islands and revision cells"). Flat timing across both levels (``make flat-timing``, run 35) gives the top's port paths at least +0.516 ns of setup and +0.060 ns of hold against their budgets, on the top's timing views. The sign-off command measures 19.76 mW for a partition and 101.27 mW for the whole block in the testbench's sustained workload (release 2.0: 18.97 and 95.18 mW), and static IR drops of 0.066% in a partition and 0.161% in the top. The partition's two scan chains hold 1,932 registers each, 29 spare flops among them, and the top's chains hold 1,934 (the eight partition chains with their entry and exit registers), 1,955, 1,956, 572 and 573 registers, 198 spare flops among them (``make scan-shift``, run 35).
 
 The sections below give the figures of release 2.0 wherever they name the layouts of commit 161c2be; the pins, the die, the port budgets in ns, the resets, the scan ports and the memories are the same in release 2.1, while insertion delays, means, timing-model arcs, chain lengths, power and IR drop are those of the table above and of the README's table.
 
@@ -146,7 +146,7 @@ Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at leas
      -
      - TopMetal2
 
-The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEFs of the layouts of commit 161c2be.
+The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEFs of the layouts of commit 8693b10 (run 35), whose pins are those of commit 161c2be.
 
 .. image:: images/wce_top_pins.png
    :alt: outline of wce_top with partitions, memories, signal pins by function and the TopMetal2 supply straps, from the final DEF of release 1.1, whose outline, pins, macro places and straps release 2.0 keeps
@@ -471,7 +471,7 @@ Clock arrival at crossing registers
    * - ``result``
      - ``pass`` or ``FAIL`` against the limit, ``root`` for a pair with a register at the clock root, ``async`` for an hclk crossing in func, ``listed`` for a crossing with the hclk tree in shift
 
-The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written by the whole sign-off run of commit 161c2be from the clock report of its layouts (``wce_top`` database sha256 e1eedcc0bc51ef19, ``wce_position`` b7f974d2c242d21d). They name the commit with uncommitted changes, because that run had just recorded its figures in ``runs/signoff.csv``. They give these widest differences of the pairs held to the limit, in ns.
+The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written by the whole sign-off run of commit 8693b10 (run 35) from the clock report of its layouts (``wce_top`` database sha256 d7f3e7c103f7b387, ``wce_position`` 1ea350a9826eac71). They name the commit with uncommitted changes, because that run had just recorded its figures in ``runs/signoff.csv``. They give these widest differences of the pairs held to the limit, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -482,27 +482,27 @@ The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchr
      - shift, slow
      - shift, fast
    * - clk_smp and clk_half
-     - 0.263
-     - 0.160
-     - 0.401
-     - 0.102
+     - 0.088
+     - 0.138
+     - 0.222
+     - 0.120
    * - clk_smp and clk_qtr
-     - 0.183
-     - 0.155
-     - 0.175
-     - 0.097
+     - 0.170
+     - 0.082
+     - 0.128
+     - 0.037
    * - clk_half and clk_qtr
-     - 0.259
-     - 0.072
-     - 0.094
-     - 0.048
+     - 0.236
+     - 0.093
+     - 0.097
+     - 0.077
    * - hclk and any other
      - no limit
      - no limit
      - no limit
      - no limit
 
-These are the widest pairs on the layouts of commit acfa99b (run 28); the tables in ``doc/clock_arrival/`` are from the same run. Every pair held to the limit is within it and within the plan's target of 0.45 ns. The widest, 0.401 ns in shift at the slow corner, lies between the chain entry register ``scan_entry_6`` on clk_smp and a spare clk_half flop of ``u_position3``; in func it is 0.263 ns between the same pair (0.541 ns at release 2.0, inside ``u_position0``).
+These are the widest pairs on the layouts of commit 8693b10 (run 35); the tables in ``doc/clock_arrival/`` are from the same run. Every pair held to the limit is within it and within the plan's target of 0.45 ns. The widest, 0.236 ns in func at the slow corner, lies between the top's clk_half and clk_qtr reset synchronizers. clk_half against clk_smp is at most 0.222 ns, in shift inside ``u_position1``'s packer, and 0.088 ns in func (0.541 ns at release 2.0, inside ``u_position0``).
 
 Fill and density
 ----------------
@@ -530,7 +530,7 @@ On the top's GDS of the layouts of commit 161c2be, with the partitions and their
      - 29.87, 31.82%
      - 25 to 70%
 
-The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of the whole sign-off run of commit 161c2be. With the fill every case passes.
+The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of the whole sign-off run of commit 8693b10 (run 35). With the fill every case passes.
 
 .. list-table::
    :header-rows: 1
@@ -539,51 +539,51 @@ The parasitics of the delivered SPEF, of the sign-off command's timing and of ev
      - without fill
      - with fill
    * - setup between registers
-     - +0.247 ns (func, slow)
-     - +0.184 ns (func, slow)
+     - +0.255 ns (func, slow)
+     - +0.140 ns (func, slow)
    * - hold between registers
-     - +0.068 ns (shift, fast)
-     - +0.068 ns (shift, fast)
+     - +0.112 ns (func and shift, fast)
+     - +0.118 ns (func and shift, fast)
    * - hold at the partition's ports, on its timing model
-     - +0.054 ns (shift, fast)
-     - +0.062 ns (shift, fast)
+     - +0.060 ns (shift, fast)
+     - +0.063 ns (shift, fast)
    * - clk_smp insertion delay, latest pin, slow corner
-     - 3.33 ns
-     - 3.41 ns
+     - 3.85 ns
+     - 3.88 ns
    * - skew within clk_half, slow corner
-     - 0.45 ns
-     - 0.49 ns
+     - 0.24 ns
+     - 0.26 ns
    * - skew within test_clk in shift, slow corner
-     - 0.47 ns
-     - 0.49 ns
+     - 0.39 ns
+     - 0.39 ns
    * - clk_half against clk_smp at crossing registers, slow corner
-     - 0.54 ns
-     - 0.53 ns
+     - 0.088 ns
+     - 0.102 ns
 
 The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` explains why the fill keeps clear of the clock wires.
 
 Known misses
 ------------
 
-One ``make signoff`` from a clean checkout of commit 161c2be built both layouts and gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included. The worst slack over both modes and the three corners is +0.330 ns setup and +0.096 ns hold at the partition, and +1.244 ns setup and +0.047 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. The block is signed off. The points below stay open.
+One ``make signoff`` from a clean checkout of commit 8693b10 (run 35) built both layouts and gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included, except the top's share of spare cells. The worst slack over both modes and the three corners is +0.219 ns setup and +0.079 ns hold at the partition, and +0.740 ns setup and +0.110 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. Release 2.1 is not signed off in full, since the top's spare share misses the plan. The points below stay open.
 
 .. list-table::
    :header-rows: 1
 
    * - point
-     - figure on the layouts of commit 161c2be
+     - figure on the layouts of commit 8693b10
      - limit
+   * - the top's spare cells
+     - 1,692 of 48,616 standard cells, 3.48% (``make spare-report``)
+     - plan 1.5 to 3%
    * - the kit's full DRC deck on the top's filled GDS, extra and density rules included
-     - 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on release 1.2's GDS, and none on the design's own shapes (``make kit-drc``). The sign-off command runs the main and density rules and leaves the extra rules out at this size
+     - 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on the GDS of releases 1.2 and 2.0, and none on the design's own shapes (``make kit-drc``, GDS sha256 2ba78d6f14bf029f). The sign-off command runs the main and density rules and leaves the extra rules out at this size
      - no marker
    * - fill in the parasitics
-     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing and the clock report pass in all four cases (worst setup +0.184 ns, func, slow)
+     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing and the clock report pass in all four cases (worst setup +0.140 ns, func, slow)
      - fill counted
-   * - clk_half against clk_smp at the crossing registers of ``u_position0``
-     - 0.541 ns without the fill, 0.533 ns with it (func, slow)
-     - 0.6 ns, plan 0.45 ns
    * - temperature of the fast corner
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
 
-The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 161c2be, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 5 directed ones (``make reset-powerup``). On the RTL two of the directed states let stale records out of the result FIFO, and three leave the clk_half or clk_qtr reset synchronizer released, so that STATUS shows ready, busy or acknowledge bits during a 64-cycle acquisition reset. The registers of the clk_qtr domain behind that synchronizer show at no port before the FIFO's write side leaves reset, and are reached only by the random states.
+The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 8693b10, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 5 directed ones (``make reset-powerup``, run 35). On the RTL two of the directed states let stale records out of the result FIFO, and three leave the clk_half or clk_qtr reset synchronizer released, so that STATUS shows ready, busy or acknowledge bits during a 64-cycle acquisition reset. The registers of the clk_qtr domain behind that synchronizer show at no port before the FIFO's write side leaves reset, and are reached only by the random states.
