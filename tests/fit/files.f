@@ -4,4 +4,5 @@ rtl/wce_fit_accumulate.sv
 rtl/wce_fit_solve.sv
 rtl/wce_fit_divide.sv
 rtl/wce_fit_roots.sv
+rtl/wce_formatter.sv
 tests/fit/tb_fit.sv

@@ -32,6 +32,10 @@ module tb_fit #(
   logic [15:0]  res_freq;
   logic [15:0]  res_decay;
   logic [1:0]   res_flags;
+  logic         room;
+  logic         fifo_write;
+  logic [2:0]   fifo_word;
+  logic [31:0]  fifo_data;
 
   wce_fit #(
     .FIT_LANES (LANES)
@@ -55,6 +59,27 @@ module tb_fit #(
     .res_freq     (res_freq),
     .res_decay    (res_decay),
     .res_flags    (res_flags)
+  );
+
+  // the top's formatter takes the results, as in wce_top
+  wce_formatter u_formatter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_position (res_position),
+    .res_meas     (res_meas),
+    .res_a1       (res_a1),
+    .res_a2       (res_a2),
+    .res_c        (res_c),
+    .res_radius   (res_radius),
+    .res_freq     (res_freq),
+    .res_decay    (res_decay),
+    .res_flags    (res_flags),
+    .room         (room),
+    .fifo_write   (fifo_write),
+    .fifo_word    (fifo_word),
+    .fifo_data    (fifo_data)
   );
 
   initial begin
@@ -176,7 +201,7 @@ module tb_fit #(
       end
       writer_avail_late <= writer_avail;
       writer_index_late <= writer_index;
-      res_ready <= $urandom_range(99) < ready_chance;
+      room <= $urandom_range(99) < ready_chance;
     end
   end
 
@@ -199,6 +224,61 @@ module tb_fit #(
     held_meas <= res_meas;
     if (rst_n && res_valid && res_ready) begin
       check_result();
+    end
+  end
+
+  // record checks
+  // Each result taken by the formatter must come out as the next eight words,
+  // whatever the fit does meanwhile.
+  logic [31:0] record [16][8];
+  int          record_count;
+  int          record_head;
+  int          record_word;
+  int          event_number [4];
+
+  task automatic expect_record();
+    int p;
+    int slot;
+    p = int'(res_position);
+    slot = (record_head + record_count) % 16;
+    record[slot][0] = {res_position, res_meas[8:7], res_flags, 3'd0, res_meas[6:0], 16'(event_number[p])};
+    record[slot][1] = {res_meas[31:16], res_meas[47:32]};
+    record[slot][2] = {res_meas[63:48], res_meas[79:64]};
+    record[slot][3] = {res_meas[95:80], res_radius};
+    record[slot][4] = {res_meas[111:96], res_meas[127:112]};
+    record[slot][5] = {res_a1, res_a2};
+    record[slot][6] = {res_freq, res_decay};
+    record[slot][7] = {{16{res_c[15]}}, res_c};
+    event_number[p] = event_number[p] + 1;
+    record_count = record_count + 1;
+  endtask
+
+  logic [31:0] written [8];
+
+  always @(posedge clk) begin
+    if (rst_n && res_valid && res_ready) begin
+      expect_record();
+    end
+    if (rst_n && fifo_write) begin
+      if (int'(fifo_word) != record_word) begin
+        $display("ERROR record word %0d written as word %0d", record_word, fifo_word);
+        errors = errors + 1;
+      end
+      written[record_word] = fifo_data;
+      record_word = (record_word + 1) % 8;
+      if (record_word == 0 && record_count == 0) begin
+        $display("ERROR record written with no result taken");
+        errors = errors + 1;
+      end else if (record_word == 0) begin
+        for (int j = 0; j < 8; j++) begin
+          if (written[j] !== record[record_head][j]) begin
+            $display("ERROR record word %0d: got %08h, expected %08h", j, written[j], record[record_head][j]);
+            errors = errors + 1;
+          end
+        end
+        record_head = (record_head + 1) % 16;
+        record_count = record_count - 1;
+      end
     end
   end
 
@@ -277,7 +357,13 @@ module tb_fit #(
     writer_avail_late <= 4'd0;
     writer_index_late <= 12'd0;
     writer_late = late;
-    res_ready <= 1'b0;
+    room <= 1'b0;
+    record_count = 0;
+    record_head = 0;
+    record_word = 0;
+    for (int p = 0; p < 4; p++) begin
+      event_number[p] = 0;
+    end
     next_segment = first;
     last_segment = first + count;
     results = 0;
@@ -344,11 +430,19 @@ module tb_fit #(
     run(MODE_SINGLE, 0, SINGLE_COUNT, 4, 100, 100, 0, 0);
     interval = real'(last_cycle - first_cycle) / real'(results - 1);
     $display("FIGURE fit_cycles_per_segment_one_position %0.2f", interval);
+    if (interval > real'(LIMIT)) begin
+      $display("ERROR %0.2f cycles a segment from one position, limit %0d", interval, LIMIT);
+      errors = errors + 1;
+    end
 
     // one position, late writer
     run(MODE_SINGLE, 0, SINGLE_COUNT, 1, 100, 100, 1, 0);
     interval = real'(last_cycle - first_cycle) / real'(results - 1);
     $display("FIGURE fit_cycles_per_segment_one_position_late_writer %0.2f", interval);
+    if (interval > real'(LIMIT)) begin
+      $display("ERROR %0.2f cycles a segment from one position, limit %0d", interval, LIMIT);
+      errors = errors + 1;
+    end
 
     // random slots and random result stalls, late writer
     run(MODE_RANDOM, 0, segments, 15, 3, 60, 1, 0);
