@@ -80,8 +80,6 @@ module wce_ring_bridge (
       address <= '0;
       error <= 1'b0;
       rd_ack <= 1'b0;
-      rd_err <= 1'b0;
-      rd_data <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -95,8 +93,6 @@ module wce_ring_bridge (
           state <= DATA;
         end
         DATA: begin
-          rd_data <= error ? 16'd0 : selected;
-          rd_err <= error;
           rd_ack <= 1'b1;
           state <= ANSWER;
         end
@@ -107,6 +103,17 @@ module wce_ring_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // reply, kept through the reset
+  // The host may have taken rd_ack into its synchronizer just before the
+  // reset clears it, and then takes this reply, so the reset must not
+  // change it.
+  always_ff @(posedge clk) begin
+    if (state == DATA) begin
+      rd_data <= error ? 16'd0 : selected;
+      rd_err <= error;
     end
   end
 
