@@ -24,6 +24,7 @@ module wce_reset_control (
   logic [3:0] clear_age;
   logic release_clear;
   logic clear_n;
+  logic acquisition_view;
 
   // acquisition reset request
   wce_sync #(
@@ -115,7 +116,16 @@ module wce_reset_control (
     .clk       (hclk),
     .clear_n   (rst_qtr_domain_n),
     .test_mode (test_mode),
-    .rst_n     (acquisition_ready)
+    .rst_n     (acquisition_view)
+  );
+
+  // The view falls with the acquisition reset, at any time against hclk, so
+  // every hclk register takes it only through this synchronizer.
+  wce_sync u_acquisition_ready_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (acquisition_view),
+    .q     (acquisition_ready)
   );
 
 endmodule

@@ -96,8 +96,9 @@ reason = "the FIFO read side leaves reset only after the write side, through its
 [[crossing]]
 scheme = "reset"
 from = ["u_resets.u_qtr_sync.stage2"]
+to = ["u_resets.u_acquisition_view_sync.stage1", "u_resets.u_acquisition_view_sync.stage2"]
 modes = ["func"]
-reason = "the last acquisition reset stage clears the hclk synchronizer that gives the host view of the acquisition reset"
+reason = "the last acquisition reset stage clears the hclk synchronizer that gives the host view of the acquisition reset; every other hclk register takes that view through the synchronizer u_resets.u_acquisition_ready_sync"
 
 # partitions to the host side
 [[crossing]]
@@ -116,7 +117,7 @@ reason = "ring read acknowledge of the four-phase handshake"
 scheme = "qualified"
 from = ["u_position*.rd_err", "u_position*.rd_data"]
 modes = ["func"]
-reason = "the ring reply is held stable from before rd_ack rises until rd_req falls, and taken only once the acknowledge is synchronized"
+reason = "the ring reply is written together with rd_ack, held until the next request is answered and kept through the acquisition reset, and taken only once the acknowledge is synchronized"
 
 # host side to the partitions
 [[crossing]]
