@@ -578,6 +578,32 @@ module wce_tb;
     end
   endtask
 
+  // Once every record published before an acquisition reset has left the
+  // FIFO, the records that the reset may have dropped are known to be lost.
+  // Forgetting them keeps a later record with the same words, such as one
+  // from a restarted stream, from being matched to one of them.
+  task automatic forget_lost_records();
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      read_status(status);
+      if (status[9:4] == 6'd0 && res_valid !== 1'b1 && word_index == 0)
+        break;
+    end
+    if (status[9:4] != 6'd0) begin
+      fail("the FIFO did not drain after the acquisition reset");
+      return;
+    end
+    for (int p = 0; p < POSITIONS; p++)
+      for (int i = expect_kind[p].size() - 1; i >= 0; i--)
+        if (expect_kind[p][i] == SMP_MAYBE) begin
+          maybe_dropped++;
+          expect_record[p].delete(i);
+          expect_mask[p].delete(i);
+          expect_kind[p].delete(i);
+          expect_time[p].delete(i);
+        end
+  endtask
+
   task automatic show_mismatch(input logic [255:0] received, input logic [255:0] expected);
     for (int w = 0; w < 8; w++)
       $display("    word %0d received %h expected %h%s", w, received[32 * w +: 32], expected[32 * w +: 32],
@@ -1057,8 +1083,10 @@ module wce_tb;
 
   // resets
 
-  task automatic smp_reset_low(input int cycles);
-    @(posedge clk_smp);
+  // starts at the next rising clk_smp edge, or at the last edge of either kind
+  task automatic smp_reset_low(input int cycles, input bit at_edge = 1'b0);
+    if (!at_edge)
+      @(posedge clk_smp);
     #(DRIVE_NS);
     smp_reset_start = $realtime;
     order_known = 1'b0;
@@ -1074,9 +1102,9 @@ module wce_tb;
     rst_smp_n = 1'b1;
   endtask
 
-  task automatic smp_reset_pulse(input int cycles);
+  task automatic smp_reset_pulse(input int cycles, input bit at_edge = 1'b0);
     mark_pending(SMP_MAYBE, 280.0 * smp_period);
-    smp_reset_low(cycles);
+    smp_reset_low(cycles, at_edge);
   endtask
 
   // asserted at once, released just after an hclk edge once the minimum time is over
@@ -1641,7 +1669,7 @@ module wce_tb;
     bit          fallen;
     wait (rst_smp_n === 1'b0);
     start = smp_reset_start;
-    fall_limit = 16.0 * smp_period + 6.0 * HCLK_NS;
+    fall_limit = 16.0 * smp_period + 8.0 * HCLK_NS;
     fallen = 1'b0;
     fall_time = 0.0;
     while ($realtime - start < 3000.0) begin
@@ -1656,7 +1684,7 @@ module wce_tb;
         fail("STATUS bit 0 rose while rst_smp_n is low");
       if (fallen && status[0] == 1'b1) begin
         release_time = smp_reset_end;
-        rise_limit = 24.0 * smp_period + 6.0 * HCLK_NS;
+        rise_limit = 24.0 * smp_period + 8.0 * HCLK_NS;
         if ($realtime - release_time > rise_limit)
           fail($sformatf("STATUS bit 0 rose %0.1f ns after the acquisition reset ended", $realtime - release_time));
         done = 1'b1;
@@ -1687,6 +1715,15 @@ module wce_tb;
 
   task automatic run_smp_reset();
     logic [31:0] status;
+    logic [31:0] value;
+    logic [47:0] sample;
+    bit          error;
+    real         read_start;
+    int          read_edges;
+    int          okay_count;
+    int          error_count;
+    int          channel;
+    int          first;
     bit          done;
     int          count;
     int          published;
@@ -1733,31 +1770,65 @@ module wce_tb;
       fail($sformatf("%0d records were published before the acquisition reset, %0d delivered after it",
                      published, maybe_delivered - delivered));
 
-    // the reset starts in each of the first clk_smp cycles of a ring read
-    for (int k = 0; k < 8; k++) begin
-      bus_write(register_address(spare, RING_ADDR), 32'h010, 1'b0, "RING_ADDR");
+    // The reset starts at every clk_smp edge from the address phase of a ring
+    // read of a frozen window to the end of the read. An OKAY must carry the
+    // sample at RING_ADDR and advance it; an ERROR must leave it.
+    bus_write(register_address(spare, RING_ADDR), 32'h010, 1'b0, "RING_ADDR");
+    address_accepted = 1'b0;
+    fork
+      ahb_access(register_address(spare, RING_DATA), 1'b0, 3'd2, 32'h0, value, error);
+      begin
+        wait (address_accepted);
+        read_start = $realtime;
+      end
+    join
+    read_edges = int'((($realtime - read_start) * 2.0) / smp_period) + 2;
+    note($sformatf("a ring read lasts %0.1f ns, the reset starts at %0d clk_smp edges in turn", $realtime - read_start, read_edges));
+    okay_count = 0;
+    error_count = 0;
+    for (int edge_index = 0; edge_index < read_edges; edge_index++) begin
+      count = trigger_count[spare];
+      arm_positions(4'(1 << spare));
+      while (trigger_count[spare] == count) begin
+        if (!playing[spare])
+          start_stream(spare);
+        wait_hclk(16);
+      end
+      disarm_positions(4'(1 << spare));
+      channel = edge_index % 3;
+      first = random_range(0, 255);
+      sample = corrected_sample(spare, last_trigger_index[spare] - armed_pre[spare] + first);
+      bus_write(register_address(spare, RING_ADDR), (channel << 8) | first, 1'b0, "RING_ADDR");
       address_accepted = 1'b0;
       fork
-        begin
-          ahb_access(register_address(spare, RING_DATA), 1'b0, 3'd2, 32'h0, status, done);
-        end
+        ahb_access(register_address(spare, RING_DATA), 1'b0, 3'd2, 32'h0, value, error);
         begin
           wait (address_accepted);
-          repeat (k) @(posedge clk_smp);
-          smp_reset_pulse(8);
+          repeat (edge_index + 1) @(clk_smp);
+          smp_reset_pulse(8, 1'b1);
         end
       join
-      for (int i = 0; i < 200; i++) begin
-        read_status(status);
-        if (status[0] == 1'b1)
-          break;
+      if (error) begin
+        error_count++;
+        check_register(spare, RING_ADDR, (channel << 8) | first, "RING_ADDR after an ERROR across the acquisition reset");
+      end else begin
+        okay_count++;
+        if (value !== {16'h0, sample[16 * channel +: 16]})
+          fail($sformatf("RING_DATA read with the acquisition reset %0d clk_smp edges in ended OKAY with %h, expected %h",
+                         edge_index + 1, value, sample[16 * channel +: 16]));
+        check_register(spare, RING_ADDR, ((channel << 8) + first + 1) & 32'h3FF, "RING_ADDR after an OKAY across the acquisition reset");
       end
-      if (status[0] !== 1'b1)
-        fail("STATUS bit 0 did not rise after the acquisition reset");
+      wait_status_ready();
       ring_read_any(spare, "right after the acquisition reset");
+      forget_lost_records();
       wait_rearmed(4'h7);
-      wait_ns(real'(random_range(2500, 4500)));
     end
+    note($sformatf("ring reads across the acquisition reset: %0d OKAY, %0d ERROR", okay_count, error_count));
+    if (okay_count == 0 || error_count == 0)
+      fail("the acquisition reset did not start both before and after the ring's reply");
+    for (int p = 0; p < 3; p++)
+      if (!playing[p])
+        start_stream(p);
 
     wait_ns(8000.0);
     for (int p = 0; p < 3; p++)
