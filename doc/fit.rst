@@ -3,7 +3,7 @@ Fit
 
 The fit turns the 128 samples of a segment into the coefficients of the second-order predictor ``x[n] = a1 x[n-1] + a2 x[n-2] + c`` and into the radius, frequency and decay of its complex root. It runs on clk_qtr in the top and is built from four units in a pipeline. The reader takes complete slots from the four segment banks and hands ``FIT_LANES`` samples a cycle to the accumulator. The accumulator forms the lag-0, lag-1 and lag-2 product sums and the plain sum with three multipliers a lane. The solver centres the normal equations, applies Cramer's rule with a single multiplier and a divider, and finds the offset. The root unit takes an integer square root, runs CORDIC vectoring for the angle and radius, and a logarithm by table for the decay. Each unit works on a different segment, so the solver and the root unit of one segment overlap the accumulation of the next.
 
-All arithmetic is on integers, and every step below is exact unless it names a shift, a floor or a saturation. The fit model gives the same values, and the unit bench compares every result field of the RTL with it bit for bit. As in the interface specification, ``>>`` of a signed value is an arithmetic shift and rounds toward minus infinity, and so does ``floor``.
+All arithmetic is on integers, and every step below is exact unless it names a shift, a floor or a saturation. The fit model gives the same values, and the unit bench, which runs the fit into the top's formatter, compares every result field of the RTL and every word of its record with it bit for bit. As in the interface specification, ``>>`` of a signed value is an arithmetic shift and rounds toward minus infinity, and so does ``floor``.
 
 Operation
 ---------
@@ -29,7 +29,7 @@ The sample buffer holds four bank words. The accumulator takes ``FIT_LANES`` sam
      - 38
      - 24 root bits at 3 a cycle, 18 rotations at 2 a cycle, 16 logarithm steps at 1 a cycle
 
-The solver and the root unit take the same number of cycles for every segment, singular or not, so the fit delivers one result every 128, 64 or 43 cycles with one, two or three lanes when slots are always available and ``res_ready`` stays high. A result leaves 77 cycles after the segment's last samples are taken. From the first read of a slot on an idle fit that is 206, 142 and 121 cycles with one, two and three lanes.
+The solver and the root unit take the same number of cycles for every segment, singular or not, so the fit delivers one result every 128, 64 or 43 cycles with one, two or three lanes when slots are always available and ``res_ready`` stays high. In the top, the formatter raises ``res_ready`` whenever it is not writing a record and the FIFO has room for one, and copies the result in the cycle that it takes it, so these rates hold there as long as the FIFO has room. A result leaves 77 cycles after the segment's last samples are taken. From the first read of a slot on an idle fit that is 206, 142 and 121 cycles with one, two and three lanes.
 
 The top builds the fit with one lane (``FIT_LANES`` = 1), so it takes 128 clk_qtr cycles a segment and reads a bank word about every fourth cycle.
 

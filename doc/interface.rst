@@ -22,7 +22,7 @@ Top ports
    * - ``clk_smp``
      - in
      -
-     - sample clock, 160 MHz
+     - sample clock, 140 to 160 MHz, at any phase to ``hclk``
    * - ``test_clk``
      - in
      -
@@ -46,7 +46,7 @@ Top ports
    * - ``hclk``
      - in
      -
-     - host clock, 50 MHz
+     - host clock, up to 50 MHz, at any phase to ``clk_smp``
    * - ``hresetn``
      - in
      - hclk
@@ -156,7 +156,7 @@ Every output of ``wce_position`` leaves a register. Every input reaches a regist
    * - ``rd_ack``, ``rd_err``, ``rd_data[15:0]``
      - out
      - clk_half
-     - ring read reply; ``rd_err`` and ``rd_data`` are stable while ``rd_ack`` is high
+     - ring read reply; ``rd_err`` and ``rd_data`` change only in the cycle where ``rd_ack`` rises, and an acquisition reset leaves them as they are
    * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - test_clk
@@ -191,7 +191,7 @@ Releases up to 1.1 held ``trig[P]`` high for one cycle and read ID as 0x5743_450
 Capture
 ~~~~~~~
 
-Each position has three rings of 256 samples, one per channel, written together. A position is in one of these states:
+Each position has three rings of 256 corrected samples, one per channel, written together. A position is in one of these states:
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ The segment is 128 consecutive samples of channel ``seg_ch`` (3 is taken as 2). 
 Link packet
 ~~~~~~~~~~~
 
-Each event gives one packet of 136 words on ``seg_``: 8 measurement words, then the 128 segment samples in order. ``seg_last`` is high with word 135. ``seg_valid`` may fall between words.
+Each event gives one packet of 136 words on ``seg_``: 8 measurement words, then the 128 segment samples in order. ``seg_last`` is high with word 135. ``seg_valid`` may fall between words. While its bank has a free slot, the last word of a packet is accepted within 2,000 clk_smp cycles of the last POST sample.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ Each event gives one packet of 136 words on ``seg_``: 8 measurement words, then 
    * - word
      - content
    * - 0
-     - bits 2:0 no 10% point (channel 2 to 0 in bits 2 to 0), bits 5:3 no 90% point, bit 6 segment start clamped, bits 8:7 segment channel, bits 15:9 zero
+     - bits 2:0 no 10% point (channel 2 to 0 in bits 2 to 0), bits 5:3 no 90% point, bit 6 segment start clamped, bits 8:7 segment channel (2 for ``seg_ch`` 3), bits 15:9 zero
    * - 1 to 3
      - edge time of channels 0, 1, 2 in samples
    * - 4, 5
@@ -260,10 +260,12 @@ Arming and configuration copy
 
 ``sts_ack`` rises once the copy is made. When ``cfg_arm`` falls, a position in FILL or WAIT goes IDLE at once, and one in POST or FROZEN completes its capture and its packet first. ``sts_ack`` falls when the position is IDLE.
 
+ARM bit 1 rises within 4 hclk plus 16 clk_smp cycles of an ARM write that sets bit 0 of an idle position. ARM bits 1, 2 and 7:4 and STATUS bits 19:16 and 23:20 show a change of ``sts_ack``, ``sts_busy`` or ``sts_count`` within 4 hclk plus 8 clk_smp cycles.
+
 Ring read bridge
 ~~~~~~~~~~~~~~~~
 
-A ring read is a four-phase handshake: the top sets ``rd_addr`` and raises ``rd_req``, the partition answers with ``rd_data`` and ``rd_err`` and raises ``rd_ack``, the top drops ``rd_req``, the partition drops ``rd_ack``. The top raises ``rd_req`` only while ``rd_ack`` is low. Index ``i`` of a channel is the sample at index ``i - pre``, so index 0 is the oldest sample of the window. ``rd_err`` is high if the rings are not frozen in the cycle of the read or the channel is 3.
+A ring read is a four-phase handshake: the top sets ``rd_addr`` and raises ``rd_req``, the partition answers with ``rd_data`` and ``rd_err`` and raises ``rd_ack``, the top drops ``rd_req``, the partition drops ``rd_ack``. The top raises ``rd_req`` only while ``rd_ack`` is low. Index ``i`` of a channel is the sample at index ``i - pre``, so index 0 is the oldest sample of the window. ``rd_err`` is high if the rings are not frozen in the cycle of the read or the channel is 3. The rings are frozen from the end of POST until the position next enters FILL, and not frozen after an acquisition reset. The reply is written only when a request is answered, and the acquisition reset does not clear it, so a reply that the top has begun to take stays valid.
 
 Top
 ---
@@ -316,7 +318,7 @@ The FIFO holds 32 records. The write side publishes its pointer only when a reco
 Registers
 ---------
 
-The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only 32-bit accesses (``hsize`` = 2) to the addresses below are taken; any other access ends with an ERROR response. An ERROR response is two cycles: ``hresp`` high with ``hreadyout`` low, then both high. A refused write changes nothing.
+The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only 32-bit accesses (``hsize`` = 2) to the addresses below are taken; any other access ends with an ERROR response. An ERROR response is two cycles: ``hresp`` high with ``hreadyout`` low, then both high. A refused write changes nothing. A write to a RO register ends OKAY and changes nothing. An access ends without wait states, except a MODE write, which takes one, and a RING_DATA read, which takes at most 10 outside resets.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +339,7 @@ The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` ar
    * - 0x100 + 0x40 P
      - ARM
      - RW
-     - bit 0 arm (RW, reset 0), bit 1 ``sts_ack`` (RO), bit 2 ``sts_busy`` (RO), bits 7:4 packets sent modulo 16 (RO)
+     - bit 0 arm (RW, reset 0), bit 1 ``sts_ack`` (RO), bit 2 ``sts_busy`` (RO), bits 7:4 packets sent since the acquisition reset, modulo 16, binary (RO, kept through ``hresetn``)
    * - + 0x04, 0x08, 0x0C
      - CORR0 to CORR2
      - RW
@@ -365,7 +367,7 @@ The slave decodes ``haddr[11:0]`` when ``hsel``, ``hready`` and ``htrans[1]`` ar
    * - + 0x24
      - RING_ADDR
      - RW
-     - bits 9:0 {channel, index}; advances by one after each RING_DATA read that ends OKAY
+     - bits 9:0 {channel, index} (reset 0); advances by one after each RING_DATA read that ends OKAY
    * - + 0x28
      - RING_DATA
      - RO
@@ -394,6 +396,8 @@ Where requests meet
      - ERROR at once, no request to the partition
    * - RING_DATA read of a ring that is not frozen, or of channel 3
      - ERROR after the handshake
+   * - RING_DATA read sent to the partition before an acquisition reset
+     - held with wait states until the partition has left reset, then ERROR, or OKAY with the ring sample if the partition answered before its reset
    * - RING_DATA read and a segment read in the same clk_half cycle on ring port B
      - the host read is served first, the selector waits one cycle
    * - ring read pending when the packet ends with the arm still set
@@ -430,7 +434,7 @@ Both resets are active low.
      - effect of this reset alone
    * - ``rst_smp_n``
      - 8 clk_smp cycles
-     - All clk_smp, clk_half and clk_qtr logic is cleared, and clk_half and clk_qtr stop low for the reset. Positions lose their configuration copy and re-arm by themselves after the reset if their ARM bit is set. Banks lose their slots. The record being written to the FIFO is dropped; published records stay and are drained. Event numbers restart at 0. Host registers keep their values. STATUS bit 0 is 0 while the acquisition side is in reset, as seen through an hclk synchronizer: it falls within 16 clk_smp plus 3 hclk cycles of the reset's start and rises within 24 clk_smp plus 3 hclk cycles of its end.
+     - All clk_smp, clk_half and clk_qtr logic is cleared, and clk_half and clk_qtr stop low for the reset. Positions lose their configuration copy and re-arm by themselves after the reset if their ARM bit is set. Banks lose their slots. The record being written to the FIFO is dropped; published records stay and are drained. Event numbers restart at 0. Host registers keep their values. STATUS bit 0 is 0 while the acquisition side is in reset, as seen through two hclk synchronizers in turn: it falls within 16 clk_smp plus 5 hclk cycles of the reset's start and rises within 24 clk_smp plus 5 hclk cycles of its end. A position whose ARM bit is set enters FILL within 48 clk_smp plus 2 hclk cycles of the reset's end.
    * - ``hresetn``
      - 4 hclk cycles
      - All hclk logic is cleared: registers return to their reset values, so every ARM bit is 0 and each position completes its packet and goes IDLE. The FIFO is emptied, and the record being written is dropped along with every word up to the next record's first word. Acquisition goes on. An access whose address phase ends in the first hclk cycle after the release is captured and completed with wait states.

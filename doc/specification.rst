@@ -116,11 +116,11 @@ Resets
 
 Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-time each through one register in its domain before fanning out. That register is cleared asynchronously by its incoming reset, so assertion reaches every register at once even while clk_half is stopped. Every asynchronous reset net is held inactive by ``test_mode`` after its last register, so no scan cell drives a reset in ``shift``.
 
-The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk synchronizer, so no host access reaches acquisition logic that is still in reset. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
+The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk reset synchronizer, so no host access reaches acquisition logic that is still in reset. That view falls with the acquisition reset at any time against hclk, so the AHB slave and STATUS bit 0 take it through a second, plain hclk synchronizer. A ring read that reaches a partition just before its reset is held until the partition answers after the reset, and the partition's reply registers are not cleared by the reset, so a reply that the host has begun to take stays valid. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
 
 A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset. The testbench therefore starts both resets high and asserts them after 300 ns of running clocks, so that every reset synchronizer has shifted in ones and every internal reset net falls with the ports. From random starts the design is then cleared in every run, and the design itself was not changed for it.
 
-The argument is also simulated at gate level, where the kit's cell models clear while their reset is low: ``make reset-powerup`` starts the routed netlists with both resets low from time 0, from 22 random start states and from 5 directed ones, and requires STATUS ready and no record or trigger before anything is armed. Two directed states hold the host reset low with its synchronizer's output low, leave the result FIFO's write-side reset synchronizer released, stop the divider so that clk_qtr has no edge before the host reset is released, and set the FIFO's write pointer to one record and to a full FIFO. Three hold the acquisition reset's request and clear asserted with the clk_smp synchronizer's output low, so that it never falls, and stop the divider. They leave the clk_half synchronizer released, either with the clk_qtr synchronizer and the hclk synchronizer of STATUS bit 0 behind it or with the partitions' clk_half resets and a busy, acknowledging position 0, or they leave the clk_qtr synchronizer and that of STATUS bit 0 released behind an asserted clk_half synchronizer. These three hold ``rst_smp_n`` low for 64 clk_smp cycles and require STATUS to read 0 during that time, because after an 8-cycle reset an edge-only clear still takes effect at the first clk_half or clk_qtr edge, before a port can show the stale state. On the RTL, where those registers keep their start values, the FIFO states let stale records out and the other three set STATUS bits during the acquisition reset. The clk_qtr registers behind their synchronizer, such as the fit and the formatter, show at no port before the result FIFO's write side leaves reset, so their start values are reached only by the random states.
+The argument is also simulated at gate level, where the kit's cell models clear while their reset is low: ``make reset-powerup`` starts the routed netlists with both resets low from time 0, from 22 random start states and from 5 directed ones, and requires STATUS ready and no record or trigger before anything is armed. Two directed states hold the host reset low with its synchronizer's output low, leave the result FIFO's write-side reset synchronizer released, stop the divider so that clk_qtr has no edge before the host reset is released, and set the FIFO's write pointer to one record and to a full FIFO. Three hold the acquisition reset's request and clear asserted with the clk_smp synchronizer's output low, so that it never falls, and stop the divider. They leave the clk_half synchronizer released, either with the clk_qtr synchronizer and the two hclk synchronizers of STATUS bit 0 behind it or with the partitions' clk_half resets and a busy, acknowledging position 0, or they leave the clk_qtr synchronizer and those of STATUS bit 0 released behind an asserted clk_half synchronizer. These three hold ``rst_smp_n`` low for 64 clk_smp cycles and require STATUS to read 0 during that time, because after an 8-cycle reset an edge-only clear still takes effect at the first clk_half or clk_qtr edge, before a port can show the stale state. On the RTL, where those registers keep their start values, the FIFO states let stale records out and the other three set STATUS bits during the acquisition reset. The clk_qtr registers behind their synchronizer, such as the fit and the formatter, show at no port before the result FIFO's write side leaves reset, so their start values are reached only by the random states.
 
 Data flow and pipeline
 ----------------------
@@ -207,15 +207,15 @@ The top (``wce_top``) holds these units:
 Throughput
 ----------
 
-The fit sets the throughput. It takes ``FIT_LANES`` samples a clk_qtr cycle, so a segment of 128 samples takes 128 / ``FIT_LANES`` cycles, which is 128 clk_qtr cycles (3.66 us) with one lane.
+The fit sets the throughput. It takes ``FIT_LANES`` samples a clk_qtr cycle, so a segment of 128 samples takes 128 / ``FIT_LANES`` cycles, rounded up, which is 128 clk_qtr cycles (3.2 us) with one lane. The formatter copies a result when it starts the record and releases the fit then, so writing the record does not hold the fit back at any lane count.
 
 The link carries one 16-bit word a clk_half cycle, so a packet of 136 words takes 68 clk_qtr cycles, and a capture of 256 samples at least 64. One position therefore offers a segment in no less than about 140 clk_qtr cycles, and four positions one in about 35. With one lane the positions can offer segments about 3.7 times faster than the fit takes them.
 
 A bank has one port and serves one access a clk_qtr cycle, a fit read first. The fit reads 34 bank words a segment, one in about four cycles with one lane, and only from the bank whose slot it is reading. The writer needs one bank cycle in two while a packet arrives. Together they use about three bank cycles in four, so a write that meets a read waits in the writer's two-word buffer, and the link stops (``seg_ready`` low) only while that buffer is full.
 
-When segments arrive faster than the fit takes them, complete slots collect in the banks, eight a position. A position whose bank has no free slot finds ``seg_ready`` low at the start of its next packet. It then holds the packet in its frozen rings and does not re-arm until the last link word is accepted, so edges that come in that time are not captured. A position therefore holds at most nine accepted segments, eight in slots and one in its rings. An accepted segment is never dropped. The fit serves the positions with complete slots in round-robin order, so while every bank holds a slot each position gets one segment every 4 x 128 = 512 clk_qtr cycles (14.6 us). When the FIFO is full, the formatter stalls, then the fit, the banks fill, the links stop and the positions do not re-arm, so no result is dropped.
+When segments arrive faster than the fit takes them, complete slots collect in the banks, eight a position. A position whose bank has no free slot finds ``seg_ready`` low at the start of its next packet. It then holds the packet in its frozen rings and does not re-arm until the last link word is accepted, so edges that come in that time are not captured. A position therefore holds at most nine accepted segments, eight in slots and one in its rings. An accepted segment is never dropped. The fit serves the positions with complete slots in round-robin order, so while every bank holds a slot each position gets one segment every 4 x 128 = 512 clk_qtr cycles (12.8 us). When the FIFO is full, the formatter stalls, then the fit, the banks fill, the links stop and the positions do not re-arm, so no result is dropped.
 
-The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the clk_qtr cycles between successive records as the least-squares slope of their arrival times against their order, and its limit is 128 / ``FIT_LANES`` clk_qtr cycles a segment. The workload offers segments faster than one lane takes them, so the figure measures the fit's own rate.
+The testbench's sustained workload prints ``FIGURE fit_cycles_per_segment``, the clk_qtr cycles between successive records as the least-squares slope of their arrival times against their order, and its limit is 128 / ``FIT_LANES`` clk_qtr cycles a segment, rounded up. The workload offers segments faster than one lane takes them, so the figure measures the fit's own rate.
 
 Interfaces and budgets
 ----------------------
