@@ -367,9 +367,16 @@ check-pins:
 check-antenna-bad-input:
 	PYTHON_EXE=$(PYTHON_EXE) tests/scripts/antenna_strict_bad_input.sh
 
-# continuous integration: function at both levels and the unit testbench of
-# the trig output register, the partition through global placement with its
-# checks and equivalence, and the early constraint runs of both levels
+# unit testbench of the fit with the formatter behind it, at one, two and
+# three lanes, each held to its rate
+.PHONY: fit-unit
+fit-unit:
+	tests/fit/run.sh 1 2 3
+
+# continuous integration: function at both levels and the unit testbenches of
+# the fit and of the trig output register, the partition through global
+# placement with its checks and equivalence, and the early constraint runs of
+# both levels
 CI_OUT := build/ci
 .PHONY: ci
 ci:
@@ -377,6 +384,7 @@ ci:
 	signoff run signoff/wce_top_160.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_top_function
 	signoff run signoff/wce_position_160.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/wce_position_function
 	$(MAKE) trig-pulse
+	$(MAKE) fit-unit
 	$(MAKE) LEVEL=wce_position ci-flow check-floorplan
 	$(MAKE) LEVEL=wce_position equivalence EQUIVALENCE_NETLIST=build/wce_position/3_place.v
 	signoff run signoff/wce_position_160.toml --early build/wce_position/3_place.def -j $(THREADS) --out $(CI_OUT)/wce_position_early
@@ -412,6 +420,7 @@ signoff:
 	done; \
 	$(MAKE) divider-sim || failed="$$failed divider-sim"; \
 	$(MAKE) trig-pulse || failed="$$failed trig-pulse"; \
+	$(MAKE) fit-unit || failed="$$failed fit-unit"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) reset-powerup || failed="$$failed reset-powerup"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \

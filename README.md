@@ -31,7 +31,7 @@ Every figure is from run 35, one `make signoff` from a clean checkout of commit 
 | global routing before detailed routing | no overflow | 0 at both levels, and no detailed-routing violation | the same | met |
 | static IR drop | 1.5% partition, 1.0% top | 0.066% and 0.161% | 0.047%, 0.121% | met |
 | power | (figure) | 19.76 mW a partition, 101.27 mW the top with its partitions | 18.97, 95.18 mW | |
-| sustained throughput | at most 128 / `FIT_LANES` clk_qtr cycles a segment | 128.00 | 128.00 | met |
+| sustained throughput | at most 128 / `FIT_LANES` clk_qtr cycles a segment, rounded up | 128.00 | 128.00 | met |
 | DRC and LVS | no marker, no waiver | none at either level with the kit's main rules; the kit's full deck (`make kit-drc`, 168 min) marks only 1,024 off-grid pin shapes inside one kit memory | markers inside one kit memory only | met on the design's shapes |
 | antennas across the partitions' edges | no marker | none with the kit's antenna deck, diodes counted per layer, on the top's GDS with the partitions merged (`make antenna-strict`) | none | met |
 | equivalence of the routed netlists to the RTL | proved | both proved, `scan_en` at 0 | the same | met |
@@ -71,7 +71,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at both levels, the unit testbench of the `trig` output register (`make trig-pulse`), takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at both levels, the unit testbench of the `trig` output register (`make trig-pulse`), the unit testbench of the fit and the formatter at one, two and three lanes (`make fit-unit`), takes the partition through global placement with its placed-design checks, the floorplan and scan check and the equivalence check, and runs the early constraint checks of both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the whole sign-off of the partition and of the top with `--record`, the project's own checks on those layouts (`make antenna-strict` and `make spare-report` at both levels included), the clock-arrival tables (into `build/clock_arrival`; `make clock-arrival-tables CLOCK_TABLES=doc/clock_arrival` copies them to the tracked tables) and the hand-off views with the spare lists, and fails if any step failed.
 
