@@ -299,7 +299,16 @@ antenna-strict:
 	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/antenna.log; echo "antenna_strict: FAIL (the deck stopped)"; exit 1; }
 	python3 scripts/antenna_strict.py report $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna.log
 
+# registers cleared from another clock domain, whose data must reach only
+# synchronizers or registers that the same reset clears; the sign-off
+# command's crossing check does not judge reset crossings
+RESET_CROSSING_NETLIST ?= build/wce_top/6_final.v
+.PHONY: reset-crossing
+reset-crossing:
+	python3 scripts/reset_data_crossing.py $(RESET_CROSSING_NETLIST) wce_top rtl/wce_position.sv
+
 check-bad-inputs:
+	tests/scripts/reset_crossing_bad_input.sh
 	tests/scripts/floorplan_bad_inputs.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/divider_bad_input.sh
 	SIMULATION_RUN="$(SIMULATION_RUN)" tests/scripts/reset_bad_input.sh
@@ -423,6 +432,7 @@ signoff:
 	$(MAKE) fit-unit || failed="$$failed fit-unit"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) reset-powerup || failed="$$failed reset-powerup"; \
+	$(MAKE) reset-crossing || failed="$$failed reset-crossing"; \
 	$(MAKE) LEVEL=wce_position check-floorplan || failed="$$failed check-floorplan-position"; \
 	$(MAKE) LEVEL=wce_top check-floorplan FLOORPLAN_DB=build/wce_top/6_final.odb || failed="$$failed check-floorplan-top"; \
 	$(MAKE) LEVEL=wce_position scan-shift SCAN_NETLIST=build/wce_position/6_final.v || failed="$$failed scan-shift-position"; \

@@ -1,0 +1,26 @@
+// written by hand for the reset crossing check: the view passes a two-stage synchronizer
+module wce_top (clk_smp, hclk, rst_smp_n, hresetn, test_mode, hreadyout);
+  input clk_smp;
+  input hclk;
+  input rst_smp_n;
+  input hresetn;
+  input test_mode;
+  output hreadyout;
+  wire qtr_clear;
+  wire view1;
+  wire view;
+  wire busy;
+  wire next;
+  wire ready1;
+  wire ready;
+  wire high;
+  sg13g2_tiehi tie (.L_HI(high));
+  sg13g2_dfrbpq_1 \u_resets.u_qtr_sync.stage2$_DFF_PP0_  (.Q(qtr_clear), .CLK(clk_smp), .RESET_B(rst_smp_n), .D(high));
+  sg13g2_dfrbpq_1 \u_resets.u_acquisition_view_sync.stage1$_DFF_PP0_  (.Q(view1), .CLK(hclk), .RESET_B(qtr_clear), .D(high));
+  sg13g2_dfrbpq_1 \u_resets.u_acquisition_view_sync.stage2$_DFF_PP0_  (.Q(view), .CLK(hclk), .RESET_B(qtr_clear), .D(view1));
+  sg13g2_dfrbpq_1 \u_resets.u_acquisition_ready_sync.stage1$_DFF_PP0_  (.Q(ready1), .CLK(hclk), .RESET_B(high), .D(view));
+  sg13g2_dfrbpq_1 \u_resets.u_acquisition_ready_sync.q$_DFF_PP0_  (.Q(ready), .CLK(hclk), .RESET_B(high), .D(ready1));
+  sg13g2_nand2_1 decide (.Y(next), .A(ready), .B(busy));
+  sg13g2_dfrbpq_1 \u_ahb.state$_DFF_PP0_  (.Q(busy), .CLK(hclk), .RESET_B(hresetn), .D(next));
+  sg13g2_buf_1 out (.X(hreadyout), .A(busy));
+endmodule
