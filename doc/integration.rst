@@ -11,9 +11,11 @@ Release 2.1 is release 2.0 with spare cells, revision cells and a metal-only cha
 * ID reads 0x5743_4504. Bits 7:0 give the layout revision, 0x04, and a metal-only change of a later revision sets them by moving one connection of each revision cell (see the interface specification's Registers). Revisions 0x03 (release 2.0) and 0x04 are both signed off at 160 MS/s.
 * Each level holds spare islands, and ``make handoff`` lists every spare cell with its name, cell, place, island and, for flops, clock domain, clock net and scan chain (``wce_top_spares.csv`` and ``wce_position_spares.csv``). The spare flops are clocked, reset and on the scan chains as used flops are, so the chains are longer and the scan patterns of release 2.0 do not apply.
 * Both levels are new layouts. Their cells, wires, clock trees and scan order are new, so the views, timing models and parasitics of release 2.0 do not apply, and the chip's trees must be balanced against the figures of these notes (see Clocks).
+* A RING_DATA read that the acquisition reset overtakes ends with ERROR or with the ring's sample. In release 2.0 about a quarter of such reads ended OKAY with 0x0000.
+* STATUS bit 0 and the refusal of RING_DATA reads follow the acquisition reset two hclk cycles later than in release 2.0, through a second synchronizer (see the interface specification's Resets).
 * A metal-only change of the top (``make metal-change``) keeps every cell, fill and diode of the release in place, reroutes only the nets that its statement file names, and is judged by its own sign-off configuration with a frozen table. The specification's section on metal-only changes gives the procedure.
 
-The clock trees of both levels are new. The chip's trees must be balanced against these figures, from the project's clock report and the sign-off command's clock check of run 35 (commit 8693b10), in ns, without derates for the insertion delays:
+The clock trees of both levels are new. The chip's trees must be balanced against these figures, from the project's clock report and the sign-off command's clock check of run 38 (layouts of commit 1891c08), in ns, without derates for the insertion delays:
 
 .. list-table::
    :header-rows: 1
@@ -25,31 +27,31 @@ The clock trees of both levels are new. The chip's trees must be balanced agains
      - mean to balance against, slow / typical / fast
    * - ``clk_smp``
      - clk_smp
-     - 3.609 / 3.770 / 3.855
-     - 1.525 / 1.660 / 1.691
-     - 3.567 / 2.257 / 1.541
+     - 3.435 / 3.536 / 3.696
+     - 1.444 / 1.523 / 1.554
+     - 3.414 / 2.141 / 1.443
    * - ``clk_smp``
      - clk_half
-     - 3.607 / 3.774 / 3.845
-     - 1.524 / 1.667 / 1.696
+     - 3.443 / 3.538 / 3.628
+     - 1.448 / 1.533 / 1.549
      - 
    * - ``clk_smp``
      - clk_qtr
-     - 3.659 / 3.725 / 3.843
-     - 1.602 / 1.634 / 1.659
+     - 3.469 / 3.582 / 3.668
+     - 1.531 / 1.575 / 1.601
      - 
    * - ``hclk``
      - hclk
-     - 2.788 / 2.902 / 3.048
-     - 1.134 / 1.206 / 1.256
-     - 2.829 / 1.777 / 1.183
+     - 2.086 / 2.164 / 2.239
+     - 0.855 / 0.919 / 0.945
+     - 2.119 / 1.338 / 0.904
    * - ``test_clk``
      - every register, in shift
-     - 3.479 / 3.663 / 3.873
-     - 1.420 / 1.611 / 1.698
-     - 3.523 / 2.243 / 1.532
+     - 3.328 / 3.455 / 3.716
+     - 1.399 / 1.498 / 1.561
+     - 3.393 / 2.164 / 1.486
 
-The means to balance against are those of the top's own port registers, which the port budgets count from (see Clocks for how the chip's tree uses them). Against release 2.0 they moved by +0.61 ns on clk_smp and +0.96 ns on hclk at the slow corner. Every insertion delay is within the 5.1 ns limit and within the plan's budgets of 4.5 ns and, for hclk, 3.5 ns. Inside each partition, buffers at the clk_smp pin make its clk_smp tree as deep as its clk_half tree, so the top brings both clocks to the partition's pins together. The hclk tree also reaches islands in the middle channel, whose spare hclk flops draw a synchronizer of ring position 2 into that channel (runs, "Spare islands and revision cells"). Flat timing across both levels (``make flat-timing``, run 35) gives the top's port paths at least +0.516 ns of setup and +0.060 ns of hold against their budgets, on the top's timing views. The sign-off command measures 19.76 mW for a partition and 101.27 mW for the whole block in the testbench's sustained workload (release 2.0: 18.97 and 95.18 mW), and static IR drops of 0.066% in a partition and 0.161% in the top. The partition's two scan chains hold 1,932 registers each, 29 spare flops among them, and the top's chains hold 1,934 (the eight partition chains with their entry and exit registers), 1,955, 1,956, 572 and 573 registers, 198 spare flops among them (``make scan-shift``, run 35).
+The means to balance against are those of the top's own port registers, which the port budgets count from (see Clocks for how the chip's tree uses them). Against release 2.0 they moved by +0.46 ns on clk_smp and +0.25 ns on hclk at the slow corner. Every insertion delay is within the 5.1 ns limit and within the plan's budgets of 4.5 ns and, for hclk, 3.5 ns. Inside each partition, buffers at the clk_smp pin make its clk_smp tree as deep as its clk_half tree, so the top brings both clocks to the partition's pins together. The hclk tree also reaches islands in the middle channel, whose spare hclk flops draw a synchronizer of ring position 2 into that channel (runs, "Spare islands and revision cells"). Flat timing across both levels (``make flat-timing``, run 38) gives the top's port paths at least +1.136 ns of setup and +0.041 ns of hold against their budgets, on the top's timing views. The sign-off command measures 19.55 mW for a partition and 100.63 mW for the whole block in the testbench's sustained workload (release 2.0: 18.97 and 95.18 mW), and static IR drops of 0.078% in a partition and 0.136% in the top. The partition's two scan chains hold 1,931 registers each, 27 spare flops among them, and the top's chains hold 1,933 (the eight partition chains with their entry and exit registers), 2,077, 2,078, 572 and 573 registers, 190 spare flops among them (``make scan-shift``, run 38).
 
 The sections below give the figures of release 2.0 wherever they name the layouts of commit 161c2be; the pins, the die, the port budgets in ns, the resets, the scan ports and the memories are the same in release 2.1, while insertion delays, means, timing-model arcs, chain lengths, power and IR drop are those of the table above and of the README's table.
 
@@ -146,7 +148,7 @@ Every signal pin lies on the west or east edge, on Metal3 or Metal5, and at leas
      -
      - TopMetal2
 
-The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEFs of the layouts of commit 8693b10 (run 35), whose pins are those of commit 161c2be.
+The exact pin shapes are in the abstract ``wce_top.lef`` of the views. The picture below is drawn by ``make pin-picture`` from the top's final DEF and the partition's, and shows the die outline, the partitions and memories as boxes, and every pin as a mark outside its edge, coloured by function. It was drawn from the final DEFs of the layouts of commit 1891c08 (run 38), whose pins are those of commit 161c2be.
 
 .. image:: images/wce_top_pins.png
    :alt: outline of wce_top with partitions, memories, signal pins by function and the TopMetal2 supply straps, from the final DEF of release 1.1, whose outline, pins, macro places and straps release 2.0 keeps
@@ -310,7 +312,7 @@ Both resets are active low.
      - 4 hclk cycles
      - asserted at any time, released on an hclk edge
 
-At power-up both resets must be held low for at least their minimum times with ``clk_smp`` and ``hclk`` running. Either reset may later be applied alone, with the effects that the interface specification lists. Inside, the acquisition domains are released in the order clk_smp, clk_half, clk_qtr, and the host sees the end of the acquisition reset through STATUS bit 0. That bit rises within 24 clk_smp plus 3 hclk cycles of the release of ``rst_smp_n``. An ARM write made earlier is accepted and takes effect after the reset. After scan shift both resets must be applied before functional use.
+At power-up both resets must be held low for at least their minimum times with ``clk_smp`` and ``hclk`` running. Either reset may later be applied alone, with the effects that the interface specification lists. Inside, the acquisition domains are released in the order clk_smp, clk_half, clk_qtr, and the host sees the end of the acquisition reset through STATUS bit 0. That bit rises within 24 clk_smp plus 5 hclk cycles of the release of ``rst_smp_n``. An ARM write made earlier is accepted and takes effect after the reset. After scan shift both resets must be applied before functional use.
 
 Test mode and scan
 ------------------
@@ -471,7 +473,7 @@ Clock arrival at crossing registers
    * - ``result``
      - ``pass`` or ``FAIL`` against the limit, ``root`` for a pair with a register at the clock root, ``async`` for an hclk crossing in func, ``listed`` for a crossing with the hclk tree in shift
 
-The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written by the whole sign-off run of commit 8693b10 (run 35) from the clock report of its layouts (``wce_top`` database sha256 d7f3e7c103f7b387, ``wce_position`` 1ea350a9826eac71). They name the commit with uncommitted changes, because that run had just recorded its figures in ``runs/signoff.csv``. They give these widest differences of the pairs held to the limit, in ns.
+The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchronous to the acquisition clocks, so its crossings have no limit. In shift the hclk tree also runs on ``test_clk``, and its crossings are listed without a limit as well. The divider's registers at the clk_smp root are marked ``root`` and not held to the limit. The tables under ``doc/clock_arrival/`` were written from the clock report of run 38 on the layouts of commit 1891c08 (``wce_top`` database sha256 ce45db231aa55c50, ``wce_position`` d43152af8cabadc9). They give these widest differences of the pairs held to the limit, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -482,27 +484,27 @@ The arrivals of a synchronous pair may differ by at most 0.6 ns. hclk is asynchr
      - shift, slow
      - shift, fast
    * - clk_smp and clk_half
-     - 0.088
-     - 0.138
-     - 0.222
-     - 0.120
+     - 0.183
+     - 0.086
+     - 0.318
+     - 0.096
    * - clk_smp and clk_qtr
-     - 0.170
-     - 0.082
-     - 0.128
-     - 0.037
+     - 0.138
+     - 0.111
+     - 0.135
+     - 0.055
    * - clk_half and clk_qtr
-     - 0.236
-     - 0.093
+     - 0.098
+     - 0.124
      - 0.097
-     - 0.077
+     - 0.063
    * - hclk and any other
      - no limit
      - no limit
      - no limit
      - no limit
 
-These are the widest pairs on the layouts of commit 8693b10 (run 35); the tables in ``doc/clock_arrival/`` are from the same run. Every pair held to the limit is within it and within the plan's target of 0.45 ns. The widest, 0.236 ns in func at the slow corner, lies between the top's clk_half and clk_qtr reset synchronizers. clk_half against clk_smp is at most 0.222 ns, in shift inside ``u_position1``'s packer, and 0.088 ns in func (0.541 ns at release 2.0, inside ``u_position0``).
+These are the widest pairs on the layouts of commit 1891c08 (run 38); the tables in ``doc/clock_arrival/`` are from the same run. Every pair held to the limit is within it and within the plan's target of 0.45 ns. The widest, 0.318 ns in shift at the slow corner, and the widest in func, 0.183 ns at the slow corner, both lie between the top's register ``scan_entry_4`` and a spare clk_half flop of ``u_position2`` (0.541 ns at release 2.0, inside ``u_position0``).
 
 Fill and density
 ----------------
@@ -530,7 +532,7 @@ On the top's GDS of the layouts of commit 161c2be, with the partitions and their
      - 29.87, 31.82%
      - 25 to 70%
 
-The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of the whole sign-off run of commit 8693b10 (run 35). With the fill every case passes.
+The parasitics of the delivered SPEF, of the sign-off command's timing and of every other timing figure in these notes are extracted from the layout databases, which hold no fill. ``make flat-timing-fill`` bounds the fill's effect. It adds each level's fill from its GDS to the ground net before the flat extraction, so that the fill counts as grounded metal, which adds more capacitance than the floating fill does, and then runs the flat timing and the clock report. The table gives the worst figures over both modes and both corners of run 38, on the layouts of commit 1891c08. With the fill every case passes.
 
 .. list-table::
    :header-rows: 1
@@ -539,51 +541,54 @@ The parasitics of the delivered SPEF, of the sign-off command's timing and of ev
      - without fill
      - with fill
    * - setup between registers
-     - +0.255 ns (func, slow)
-     - +0.140 ns (func, slow)
+     - +0.585 ns (func, slow)
+     - +0.367 ns (func, slow)
    * - hold between registers
-     - +0.112 ns (func and shift, fast)
-     - +0.118 ns (func and shift, fast)
+     - +0.104 ns (shift, fast)
+     - +0.105 ns (shift, fast)
    * - hold at the partition's ports, on its timing model
-     - +0.060 ns (shift, fast)
-     - +0.063 ns (shift, fast)
+     - +0.041 ns (shift, fast)
+     - +0.044 ns (shift, fast)
    * - clk_smp insertion delay, latest pin, slow corner
-     - 3.85 ns
-     - 3.88 ns
+     - 3.70 ns
+     - 3.72 ns
    * - skew within clk_half, slow corner
-     - 0.24 ns
-     - 0.26 ns
+     - 0.18 ns
+     - 0.18 ns
    * - skew within test_clk in shift, slow corner
      - 0.39 ns
-     - 0.39 ns
-   * - clk_half against clk_smp at crossing registers, slow corner
-     - 0.088 ns
-     - 0.102 ns
+     - 0.35 ns
+   * - clk_half against clk_smp at crossing registers, func, slow corner
+     - 0.183 ns
+     - 0.138 ns
 
 The record "Fill in the extraction, and fill kept clear of the clock wires" in ``runs/`` explains why the fill keeps clear of the clock wires.
 
 Known misses
 ------------
 
-One ``make signoff`` from a clean checkout of commit 8693b10 (run 35) built both layouts and gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included, except the top's share of spare cells. The worst slack over both modes and the three corners is +0.219 ns setup and +0.079 ns hold at the partition, and +0.740 ns setup and +0.110 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. Release 2.1 is not signed off in full, since the top's spare share misses the plan. The points below stay open.
+One ``make signoff`` of commit ab8f9cf (run 38), on the layouts that the same make had built at commit 1891c08 with the same inputs, gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included, except the top's share of spare cells. The worst slack over both modes and the three corners is +0.615 ns setup and +0.087 ns hold at the partition, and +1.150 ns setup and +0.092 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. Release 2.1 is not signed off in full, since the top's spare share misses the plan. The points below stay open.
 
 .. list-table::
    :header-rows: 1
 
    * - point
-     - figure on the layouts of commit 8693b10
+     - figure on the layouts of commit 1891c08
      - limit
    * - the top's spare cells
-     - 1,692 of 48,616 standard cells, 3.48% (``make spare-report``)
+     - 1,692 of 49,209 standard cells, 3.44% (``make spare-report``)
      - plan 1.5 to 3%
    * - the kit's full DRC deck on the top's filled GDS, extra and density rules included
-     - 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on the GDS of releases 1.2 and 2.0, and none on the design's own shapes (``make kit-drc``, GDS sha256 2ba78d6f14bf029f). The sign-off command runs the main and density rules and leaves the extra rules out at this size
+     - not yet finished on these layouts. On the GDS of the layouts of commit 8693b10 (sha256 2ba78d6f14bf029f), 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on the GDS of releases 1.2 and 2.0, and none on the design's own shapes (``make kit-drc``). The sign-off command runs the main and density rules and leaves the extra rules out at this size
      - no marker
    * - fill in the parasitics
-     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing and the clock report pass in all four cases (worst setup +0.140 ns, func, slow)
+     - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing and the clock report pass in all four cases (worst setup +0.367 ns, func, slow)
      - fill counted
    * - temperature of the fast corner
      - cells at -40 C, memories at -55 C (see Memories)
      - one temperature
+   * - reset crossings in the sign-off command's crossing check
+     - not judged by the command; ``make reset-crossing`` finds 20 registers of the top cleared from another clock domain, and none whose data reaches logic other than a two-stage synchronizer or registers cleared with it
+     - judged
 
-The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 8693b10, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 5 directed ones (``make reset-powerup``, run 35). On the RTL two of the directed states let stale records out of the result FIFO, and three leave the clk_half or clk_qtr reset synchronizer released, so that STATUS shows ready, busy or acknowledge bits during a 64-cycle acquisition reset. The registers of the clk_qtr domain behind that synchronizer show at no port before the FIFO's write side leaves reset, and are reached only by the random states.
+The testbench asserts both resets after 300 ns of running clocks, because the simulator applies an asynchronous clear only on a falling edge. The specification's section on resets argues that a power-up with the specified reset, both clocks running, clears every register. The routed netlists of the layouts of commit 1891c08, whose cell models clear on the reset's level, leave reset correctly with both resets low from time 0, from 22 random start states and from 5 directed ones (``make reset-powerup``, run 38). On the RTL two of the directed states let stale records out of the result FIFO, and three leave the clk_half or clk_qtr reset synchronizer released, so that STATUS shows ready, busy or acknowledge bits during a 64-cycle acquisition reset. The registers of the clk_qtr domain behind that synchronizer show at no port before the FIFO's write side leaves reset, and are reached only by the random states.
