@@ -11,7 +11,7 @@ Release 2.1 is release 2.0 with spare cells, revision cells and a metal-only cha
 * ID reads 0x5743_4504. Bits 7:0 give the layout revision, 0x04, and a metal-only change of a later revision sets them by moving one connection of each revision cell (see the interface specification's Registers). Revisions 0x03 (release 2.0) and 0x04 are both signed off at 160 MS/s.
 * Each level holds spare islands, and ``make handoff`` lists every spare cell with its name, cell, place, island and, for flops, clock domain, clock net and scan chain (``wce_top_spares.csv`` and ``wce_position_spares.csv``). The spare flops are clocked, reset and on the scan chains as used flops are, so the chains are longer and the scan patterns of release 2.0 do not apply.
 * Both levels are new layouts. Their cells, wires, clock trees and scan order are new, so the views, timing models and parasitics of release 2.0 do not apply, and the chip's trees must be balanced against the figures of these notes (see Clocks).
-* A RING_DATA read that the acquisition reset overtakes ends with ERROR or with the ring's sample. In release 2.0 about a quarter of such reads ended OKAY with 0x0000.
+* A RING_DATA read that the acquisition reset overtakes ends with ERROR or with the ring's sample. With the bridge of release 2.0, 11 of the testbench's 53 reset starts across a read ended OKAY with 0x0000.
 * STATUS bit 0 and the refusal of RING_DATA reads follow the acquisition reset two hclk cycles later than in release 2.0, through a second synchronizer (see the interface specification's Resets).
 * A metal-only change of the top (``make metal-change``) keeps every cell, fill and diode of the release in place, reroutes only the nets that its statement file names, and is judged by its own sign-off configuration with a frozen table. The specification's section on metal-only changes gives the procedure.
 
