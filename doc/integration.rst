@@ -567,7 +567,7 @@ The record "Fill in the extraction, and fill kept clear of the clock wires" in `
 Known misses
 ------------
 
-One ``make signoff`` of commit ab8f9cf (run 38), on the layouts that the same make had built at commit 1891c08 with the same inputs, gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included, except the top's share of spare cells. The worst slack over both modes and the three corners is +0.615 ns setup and +0.087 ns hold at the partition, and +1.150 ns setup and +0.092 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. Release 2.1 is not signed off in full, since the top's spare share misses the plan. The points below stay open.
+One ``make signoff`` of commit ab8f9cf (run 38), on the layouts that the same make had built at commit 1891c08 with the same inputs, gave SIGNOFF PASS at both levels, and every project check of that run passed, the clock report with the GDS's fill in the extraction included, except the top's share of spare cells. A ``make signoff`` from a clean checkout of commit 787e0e4 (run 40) rebuilt those layouts byte for byte with the same result. The worst slack over both modes and the three corners is +0.615 ns setup and +0.087 ns hold at the partition, and +1.150 ns setup and +0.092 ns hold at the top. The sign-off command's release runs passed at both levels on these layouts. Release 2.1 is not signed off in full, since the top's spare share misses the plan. The points below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +579,7 @@ One ``make signoff`` of commit ab8f9cf (run 38), on the layouts that the same ma
      - 1,692 of 49,209 standard cells, 3.44% (``make spare-report``)
      - plan 1.5 to 3%
    * - the kit's full DRC deck on the top's filled GDS, extra and density rules included
-     - not yet finished on these layouts. On the GDS of the layouts of commit 8693b10 (sha256 2ba78d6f14bf029f), 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on the GDS of releases 1.2 and 2.0, and none on the design's own shapes (``make kit-drc``). The sign-off command runs the main and density rules and leaves the extra rules out at this size
+     - 1,024 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, as on the GDS of releases 1.2 and 2.0, and none on the design's own shapes (``make kit-drc``, GDS sha256 12e39178f5ff5b0f). The sign-off command runs the main and density rules and leaves the extra rules out at this size
      - no marker
    * - fill in the parasitics
      - the delivered SPEF and the sign-off command's timing are extracted without the fill. With the fill as grounded metal the flat timing and the clock report pass in all four cases (worst setup +0.367 ns, func, slow)

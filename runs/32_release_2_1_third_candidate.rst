@@ -139,6 +139,32 @@ Run 39: release runs and the kit's deck
 ``make timing-agreement`` on run 38's sign-off folders (``runs/timing_agreement.rst``) puts the flow within 0.076 ns of the sign-off command between registers; the top's port paths differ by up to 0.352 ns, and every port path meets both readings.
 
 
+The kit's full DRC deck, extra and density rules included (``make kit-drc``), ran on the top's GDS of run 38 (sha256 12e39178f5ff5b0f) in 101 min:
+
+.. code-block:: text
+
+   metal1_pin_Offgrid              1024  RM_IHPSG13_1P_512x64_c2_bm_bist (inside a kit memory)
+   kit_drc: 1 reports, 869 rules, 1024 markers, 0 outside the kit memories
+   kit_drc: PASS (1024 markers, all inside the kit memories)
+
+``make check-bad-inputs``, the reset crossing check's included, ``make check-flat-bad-inputs``, ``make check-antenna-bad-input`` and ``make check-kit-drc-bad-input`` then ran on these layouts, and every bad input failed its check. ``.ci/run`` in a fresh clone of commit 787e0e4 with an empty HOME passed in 693 s, the fit's unit bench at three lanes included.
+
+Run 40: from a clean checkout
+-----------------------------
+
+``make signoff`` ran from a clean checkout of commit 787e0e4 into an empty build folder at 8 threads. It rebuilt the layouts of run 38 byte for byte (top DEF 6f67dcdebebb480d, partition DEF 99ad900accc8f7ba, top GDS 12e39178f5ff5b0f), recorded the same figures, and gave the same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS wce_position_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS wce_top_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+   reset_data_crossing: PASS (20 registers cleared from another domain, every data load synchronized or cleared with them)
+   antenna_strict: PASS (no marker in 31 rules)
+   spare_report: FAIL (1 problems)
+   failed: spare-report-top
+
+Every other project check passed again, with the same figures, so the top's spare share (1,692 of 49,209 cells, 3.44 %) remains the only miss.
+
 Not run
 -------
 

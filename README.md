@@ -10,7 +10,7 @@ The picture is the top's final layout, drawn by `make picture-small`, with each 
 
 ## Targets and results
 
-Every figure is from run 38, one `make signoff` of commit ab8f9cf on the layouts that the same make had built at commit 1891c08 with the same inputs (the record "Release 2.1, third candidate" in `runs/`), unless the row names another run. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV. Release 2.0's figures are those of run 25.
+Every figure is from run 38, one `make signoff` of commit ab8f9cf on the layouts that the same make had built at commit 1891c08 with the same inputs (the record "Release 2.1, third candidate" in `runs/`), unless the row names another run. Run 40, `make signoff` from a clean checkout of commit 787e0e4 into an empty build folder, rebuilt those layouts byte for byte (top DEF sha256 6f67dcdebebb480d, partition DEF 99ad900accc8f7ba, top GDS 12e39178f5ff5b0f) and gave the same results. Slack is the worst over both modes and the slow, typical and fast corners, with extracted parasitics and 5% OCV. Release 2.0's figures are those of run 25.
 
 | target | specification | measured | release 2.0 | result |
 |---|---|---|---|---|
@@ -32,14 +32,14 @@ Every figure is from run 38, one `make signoff` of commit ab8f9cf on the layouts
 | static IR drop | 1.5% partition, 1.0% top | 0.078% and 0.136% | 0.047%, 0.121% | met |
 | power | (figure) | 19.55 mW a partition, 100.63 mW the top with its partitions | 18.97, 95.18 mW | |
 | sustained throughput | at most 128 / `FIT_LANES` clk_qtr cycles a segment, rounded up | 128.00; the fit's unit bench with the formatter gives 128.00, 64.00 and 43.00 with one, two and three lanes | 128.00 | met |
-| DRC and LVS | no marker, no waiver | none at either level with the kit's main rules; the kit's full deck (`make kit-drc`) not yet finished on these layouts (run 35's GDS: only 1,024 off-grid pin shapes inside one kit memory) | markers inside one kit memory only | met with the main rules |
+| DRC and LVS | no marker, no waiver | none at either level with the kit's main rules; the kit's full deck (`make kit-drc`, 101 min) marks only 1,024 off-grid pin shapes inside one kit memory | markers inside one kit memory only | met on the design's shapes |
 | antennas across the partitions' edges | no marker | none with the kit's antenna deck, diodes counted per layer, on the top's GDS with the partitions merged (`make antenna-strict`) | none | met |
 | equivalence of the routed netlists to the RTL | proved | both proved, `scan_en` at 0 | the same | met |
 | registers cleared from another clock domain | their data reaches only a two-stage synchronizer or registers cleared with them | 20 such registers in the top, none with another data load (`make reset-crossing`); the sign-off command does not judge reset crossings | the host view of the acquisition reset fed the AHB slave through logic (42 loads) | met by the project's check |
 
 ## What is closed and what is open
 
-Release 2.1 is not signed off in full. Run 38, one `make signoff` of commit ab8f9cf, gave SIGNOFF PASS at both levels, the partition with `signoff/wce_position_160.toml` (29 checks) and the top with `signoff/wce_top_160.toml` (30 checks), with the lock compared, and every project check passed, flat timing and the clock report with the GDS's fill included, except the top's share of spare cells, which stands in `signoff/pending` (`make spare-report`, 3.44% against the plan's 3%). The layouts of run 38 were built by the same make at commit 1891c08, and the commits between that and ab8f9cf change the testbench, documents, checks and make targets but no input of a layout stage, so no stage ran again. `signoff run --release` then passed at both levels on the same layouts (30 and 31 checks), each with its own `--out`, comparing the lock and the recorded figures.
+Release 2.1 is not signed off in full. Run 38, one `make signoff` of commit ab8f9cf, gave SIGNOFF PASS at both levels, the partition with `signoff/wce_position_160.toml` (29 checks) and the top with `signoff/wce_top_160.toml` (30 checks), with the lock compared, and every project check passed, flat timing and the clock report with the GDS's fill included, except the top's share of spare cells, which stands in `signoff/pending` (`make spare-report`, 3.44% against the plan's 3%). The layouts of run 38 were built by the same make at commit 1891c08, and the commits between that and ab8f9cf change the testbench, documents, checks and make targets but no input of a layout stage, so no stage ran again. Run 40, `make signoff` from a clean checkout of commit 787e0e4, then rebuilt the same layouts byte for byte and passed the same way, with the same single miss. `signoff run --release` then passed at both levels on the same layouts (30 and 31 checks), each with its own `--out`, comparing the lock and the recorded figures.
 
 Closed in release 2.1 (records "Spare islands and revision cells", "Balanced partition trees", "Release 2.1, second candidate" and "Release 2.1, third candidate" in `runs/`): the testbench's expected ID changed first, and the RTL reads bits 7:0 of ID from eight revision cells, kit tie cells behind a wrapper that takes the bit as a parameter. Both levels carry spare islands (the specification's Spare cells) whose flops are clocked, reset and stitched into the chains as used flops are, and which the clock report, the scan shift and the hand-off's spare list count. Buffers at each partition's clk_smp pin make its clk_smp tree as deep as its clk_half tree, so flat timing with the GDS's fill passes and clk_half against clk_smp at the crossing registers is within the plan's 0.45 ns. Three faults of the RTL are mended in the third candidate, each with a test that failed before the mend:
 
@@ -56,7 +56,7 @@ Open and weak:
 - The hclk tree reaches spare islands 31 to 33 in the middle channel, whose hclk flops draw the synchronizer `u_ring.g_ack_sync[2]` into the channel.
 - Antennas on a changed net were mended neither by bridges nor by an island diode in the trial, since none was needed; the diode path ran only as a forced test on release 2.0's top, which has no spares.
 - The sign-off command writes simulation models only for kit cells with inputs, so `tb/tie_cells.v` models the two tie cells, named under `[sim] models` and, for the partition's runs through the top, among its testbench files.
-- The kit's full DRC deck (`make kit-drc`) has not finished on the layouts of run 38. On the GDS of run 35 it marked only 1,024 off-grid Metal1 pin shapes inside the kit's own `RM_IHPSG13_1P_512x64_c2_bm_bist` layout, as in releases 1.2 and 2.0, and nothing else.
+- The kit's full deck marks only off-grid Metal1 pin shapes inside the kit's own `RM_IHPSG13_1P_512x64_c2_bm_bist` layout, as in releases 1.2 and 2.0: 1,024 `metal1_pin_Offgrid` markers on the top's GDS of run 38 (sha256 12e39178f5ff5b0f), and nothing else.
 - Fill is drawn in the GDS only; the sign-off command's timing and the delivered SPEF are extracted without it, and `make flat-timing-fill` bounds its effect.
 - The partition's own sign-off does not judge density, which the top's does on the whole die with the partitions' fill merged in.
 - Mutant survivors at the top, as in releases 1.2 and 2.0: lost resets on the partition's `trig`, the ring's oldest address and the lead line. The partition's mutants were all caught in run 38.
@@ -67,7 +67,7 @@ Open and weak:
 
 ## Release
 
-Release 2.1 is not signed off in full; its candidate is commit ab8f9cf (run 38, layouts built at commit 1891c08), whose only miss is the top's spare share. The second candidate, commit 8693b10 (run 35), carries the three RTL faults that the third mends, and the trial metal-only change runs on its layouts. The first candidate, commit acfa99b (run 28), missed flat timing with the fill as well. The ID of every candidate reads 0x5743_4504, since none has been released. Release 2.0 is commit 161c2be (run 25). The commits after release 2.0 up to its record change documents, records, pictures and the run table, and commit 0d07851 also changed the `kit-drc` target's handling of the deck's exit code, which no layout reads. Release 2.0 stays buildable from its own commit: `make signoff` in a clean checkout of 161c2be rebuilds and signs it off as run 25 did, and `signoff lock` passes there (checked again on a checkout of 161c2be), since the lock holds the limits alone and they are unchanged.
+Release 2.1 is not signed off in full; its candidate is commit ab8f9cf (run 38, layouts built at commit 1891c08), whose only miss is the top's spare share; `make signoff` from a clean checkout of commit 787e0e4 (run 40) rebuilt those layouts byte for byte with the same result. The second candidate, commit 8693b10 (run 35), carries the three RTL faults that the third mends, and the trial metal-only change runs on its layouts. The first candidate, commit acfa99b (run 28), missed flat timing with the fill as well. The ID of every candidate reads 0x5743_4504, since none has been released. Release 2.0 is commit 161c2be (run 25). The commits after release 2.0 up to its record change documents, records, pictures and the run table, and commit 0d07851 also changed the `kit-drc` target's handling of the deck's exit code, which no layout reads. Release 2.0 stays buildable from its own commit: `make signoff` in a clean checkout of 161c2be rebuilds and signs it off as run 25 did, and `signoff lock` passes there (checked again on a checkout of 161c2be), since the lock holds the limits alone and they are unchanged.
 
 Release 1.2 (140 MS/s) is commit 64e5f9d, release 1.1 commit d631e5f and release 1.0 commit ac03116. Release 1.2 is rebuilt from a clean checkout of its own commit with `make signoff`. Its limits stay in `signoff/wce_position.limits.toml` and `signoff/wce_top.limits.toml` unchanged, and its records are under `runs/release_1_2/`.
 
