@@ -1,7 +1,7 @@
 Release 2.1, third candidate
 ============================
 
-Three faults of the RTL were found against the requirements and the specification after run 35, and the third candidate mends them together. None could be carried by a metal-only change of the released layouts: the formatter's copy of a result needs 208 new registers and their word multiplexer, and the ring bridge's change is inside the partition. Both levels were therefore laid out again (run 38) and signed off.
+Three faults of the RTL were found against the requirements and the specification after run 35, and the third candidate mends them together. None could be carried by a metal-only change of the released layouts: the formatter's copy of a result needs about 240 new registers and their word multiplexer, against 82 spare flops in the top, and the ring bridge's change is inside the partition. Both levels were therefore laid out again (run 38) and signed off.
 
 Causes and mends
 ----------------
