@@ -11,7 +11,8 @@ Release 2.1 is release 2.0 with spare cells, revision cells and a metal-only cha
 * ID reads 0x5743_4504. Bits 7:0 give the layout revision, 0x04, and a metal-only change of a later revision sets them by moving one connection of each revision cell (see the interface specification's Registers). Revisions 0x03 (release 2.0) and 0x04 are both signed off at 160 MS/s.
 * Each level holds spare islands, and ``make handoff`` lists every spare cell with its name, cell, place, island and, for flops, clock domain, clock net and scan chain (``wce_top_spares.csv`` and ``wce_position_spares.csv``). The spare flops are clocked, reset and on the scan chains as used flops are, so the chains are longer and the scan patterns of release 2.0 do not apply.
 * Both levels are new layouts. Their cells, wires, clock trees and scan order are new, so the views, timing models and parasitics of release 2.0 do not apply, and the chip's trees must be balanced against the figures of these notes (see Clocks).
-* A RING_DATA read that the acquisition reset overtakes ends with ERROR or with the ring's sample. With the bridge of release 2.0, 11 of the testbench's 53 reset starts across a read ended OKAY with 0x0000.
+* A RING_DATA read that the acquisition reset overtakes ends with ERROR or with the ring's sample. Release 2.0 could end it OKAY with 0x0000.
+* hclk is specified from 25 to 50 MHz, where release 2.0 gave 50 MHz alone. The lower limit keeps the partition's second answer to such a read, after the reset, clear of the host's capture of the first reply (see the specification's Resets).
 * STATUS bit 0 and the refusal of RING_DATA reads follow the acquisition reset two hclk cycles later than in release 2.0, through a second synchronizer (see the interface specification's Resets).
 * A metal-only change of the top (``make metal-change``) keeps every cell, fill and diode of the release in place, reroutes only the nets that its statement file names, and is judged by its own sign-off configuration with a frozen table. The specification's section on metal-only changes gives the procedure.
 
@@ -171,7 +172,7 @@ Clocks
      - clk_smp, and clk_half (80 MHz) and clk_qtr (40 MHz) divided from it
    * - ``hclk``
      - east, mid-height
-     - 50 MHz
+     - 25 to 50 MHz
      - func
      - hclk, asynchronous to clk_smp
    * - ``test_clk``

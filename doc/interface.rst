@@ -46,7 +46,7 @@ Top ports
    * - ``hclk``
      - in
      -
-     - host clock, up to 50 MHz, at any phase to ``clk_smp``
+     - host clock, 25 to 50 MHz, at any phase to ``clk_smp``
    * - ``hresetn``
      - in
      - hclk
@@ -396,7 +396,7 @@ Where requests meet
      - ERROR at once, no request to the partition
    * - RING_DATA read of a ring that is not frozen, or of channel 3
      - ERROR after the handshake
-   * - RING_DATA read sent to the partition before an acquisition reset
+   * - RING_DATA read sent to the partition before the host view shows an acquisition reset
      - held with wait states until the partition has left reset, then ERROR, or OKAY with the ring sample if the partition answered before its reset
    * - RING_DATA read and a segment read in the same clk_half cycle on ring port B
      - the host read is served first, the selector waits one cycle

@@ -93,7 +93,7 @@ Clocks
      - 1.2 / 0.05
      - shift
 
-These are the periods of the 160 MS/s grade, release 2.0. Release 1.2 ran clk_smp at 7.1429 ns (140 MS/s) with the same function at every port, and ID tells the grades apart (interface specification, Registers). The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its low bit, and the AND of both bits, enable two clock gates (sg13g2_slgcp_1) on clk_smp, whose outputs are clk_half and clk_qtr ahead of their clock muxes. clk_half passes every second clk_smp pulse and clk_qtr every fourth, always one that clk_half also passes. From any count, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The divided clocks are high for half a clk_smp period. A gated clock, rather than a divider register's output, also makes a simulation without delays take the divided edges in the same step as the clk_smp edge, so registers on clk_half and clk_qtr sample clk_smp registers before they change, as the balanced trees do in silicon. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master and the edges of the gated waveform, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
+These are the periods of the 160 MS/s grade, release 2.0. The host clock is timed at 50 MHz, the top of its range of 25 to 50 MHz. Release 1.2 ran clk_smp at 7.1429 ns (140 MS/s) with the same function at every port, and ID tells the grades apart (interface specification, Registers). The setup uncertainty is 3% of each period, and the hold uncertainty 50 ps. The divider is a two-bit counter clocked by the clk_smp root. Its low bit, and the AND of both bits, enable two clock gates (sg13g2_slgcp_1) on clk_smp, whose outputs are clk_half and clk_qtr ahead of their clock muxes. clk_half passes every second clk_smp pulse and clk_qtr every fourth, always one that clk_half also passes. From any count, after reset or after scan shift, every clk_qtr rising edge is therefore a clk_half rising edge, and both are clk_smp rising edges. The divided clocks are high for half a clk_smp period. A gated clock, rather than a divider register's output, also makes a simulation without delays take the divided edges in the same step as the clk_smp edge, so registers on clk_half and clk_qtr sample clk_smp registers before they change, as the balanced trees do in silicon. The constraints declare clk_half and clk_qtr as generated clocks on the clock mux outputs, with clk_smp as master and the edges of the gated waveform, and time clk_smp, clk_half and clk_qtr as synchronous clocks in both directions. A path from clk_half or clk_qtr into clk_smp gets one clk_smp period, so such paths run register to register with few gates between. hclk is asynchronous to the other three.
 
 The divider also drives two phase signals: ``half_phase`` on clk_smp, high in the clk_smp cycle that ends on a clk_half rising edge, and ``qtr_phase`` on clk_half, high in the clk_half cycle that ends on a clk_qtr rising edge. They are registered in their domains at the common leaf latency. The divider's counter is clocked at the root, so the phase registers capture from a source that launches about 1.8 ns earlier than their own clock. A delay chain sized for hold at the fast corner sits between them, beside the divider.
 
@@ -116,7 +116,7 @@ Resets
 
 Partitions receive the released resets (``rst_smp_n``, ``rst_half_n``) and re-time each through one register in its domain before fanning out. That register is cleared asynchronously by its incoming reset, so assertion reaches every register at once even while clk_half is stopped. Every asynchronous reset net is held inactive by ``test_mode`` after its last register, so no scan cell drives a reset in ``shift``.
 
-The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk reset synchronizer, so no host access reaches acquisition logic that is still in reset. That view falls with the acquisition reset at any time against hclk, so the AHB slave and STATUS bit 0 take it through a second, plain hclk synchronizer. A ring read that reaches a partition just before its reset is held until the partition answers after the reset, and the partition's reply registers are not cleared by the reset, so a reply that the host has begun to take stays valid. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
+The host side's view of the acquisition reset is released from the clk_qtr stage through an hclk reset synchronizer, so no host access reaches acquisition logic that is still in reset. That view falls with the acquisition reset at any time against hclk, so the AHB slave and STATUS bit 0 take it through a second, plain hclk synchronizer. A ring read that reaches a partition just before its reset is held until the partition answers after the reset, and the partition's reply registers are not cleared by the reset, so a reply that the host has begun to take stays valid. The reset clears the partition's ``rd_ack`` within 5 clk_smp cycles of the fall of ``rst_smp_n``, and the host takes a reply whose acknowledge it had already sampled at most two hclk cycles later. A request that is still pending is answered again no earlier than 30 clk_smp cycles after that fall, once the partition has left reset, so that second answer can meet the host's capture only with a slow hclk. The interface specification therefore gives hclk a lower limit of 25 MHz, at which the reply is taken at least 70 ns before the second answer at 160 MHz. The result FIFO's record pointers are reset by ``hresetn`` alone, and reach the write side through a synchronizer. The write side publishes its pointer only when an 8-word record is complete. ``rst_smp_n`` alone drops only the record in progress, and ``hresetn`` alone drops it too and discards every formatter word until the next record begins. The AHB slave's address-phase registers are reset by ``hresetn`` directly, so an access in the first hclk cycle after the release is captured and held with wait states until the rest of the host logic has left reset. The interface specification gives each reset's minimum length and effect.
 
 A four-state simulator that starts every register at a random value can reach a state that a real power-up does not. The simulator runs an asynchronous clear only on the falling edge of its reset. When the reset of clk_half or clk_qtr registers starts low, no such edge comes, and the divider holds those clocks stopped for the whole reset, so their registers keep their random start values until the release, and the result FIFO can present records right after reset. In silicon the clear acts on its low level and needs no edge. A power-up holds ``rst_smp_n`` low for at least 8 clk_smp cycles with clk_smp running, the divider's synchronous reset stops clk_half and clk_qtr on a clk_smp edge, and every register with a reset in those domains is then cleared by the level of its reset, whether that reset started low or was asserted by the sequence. The partitions' re-timing registers are cleared asynchronously by their incoming resets in the same way. By this argument a power-up with the specified reset does not reach the state of those random starts. It rests on the cells' asynchronous clear and the stated reset. The testbench therefore starts both resets high and asserts them after 300 ns of running clocks, so that every reset synchronizer has shifted in ones and every internal reset net falls with the ports. From random starts the design is then cleared in every run, and the design itself was not changed for it.
 

@@ -2,7 +2,7 @@
 
 Bosten-WCE is the switching-transient capture and characterization engine of a gate-driver evaluation instrument, in IHP SG13G2. Four identical partitions (`wce_position`) each take the gate voltage, drain voltage and drain current of one device under test as 16-bit samples, correct offset and gain, trigger on a switching edge, keep a 256-sample window of each channel in SRAM, and measure overshoot, 10/90% edge times and switching energy. The top (`wce_top`) fits a second-order linear predictor to 128 samples of the ringing after each edge and returns 8-word records on a 32-bit stream on the host clock, with an AHB-Lite slave for configuration. The design has 17 SRAMs and two signed-off modes, functional and scan shift.
 
-This is release 2.1 of the 160 MS/s grade: clk_smp at 160 MHz, clk_half at 80 MHz and clk_qtr at 40 MHz, with hclk at 50 MHz and test_clk at 25 MHz. It is release 2.0 with spare cells, revision cells and a metal-only change stage designed into its base layers, and a drop-in for release 2.0: the same function at every port, the same ports, partitions, memories and scan structure, the same die, pins and partition outline, and the same limits. ID reads 0x5743_4504.
+This is release 2.1 of the 160 MS/s grade: clk_smp at 160 MHz, clk_half at 80 MHz and clk_qtr at 40 MHz, with hclk at 25 to 50 MHz (timed at 50 MHz) and test_clk at 25 MHz. It is release 2.0 with spare cells, revision cells and a metal-only change stage designed into its base layers, and a drop-in for release 2.0: the same function at every port, the same ports, partitions, memories and scan structure, the same die, pins and partition outline, and the same limits. ID reads 0x5743_4504.
 
 ![wce_top after routing: partitions, memories, the top's logic by hierarchy, the clock trunk and the spare islands](doc/images/wce_top_small.png)
 
@@ -35,22 +35,23 @@ Every figure is from run 38, one `make signoff` of commit ab8f9cf on the layouts
 | DRC and LVS | no marker, no waiver | none at either level with the kit's main rules; the kit's full deck (`make kit-drc`, 101 min) marks only 1,024 off-grid pin shapes inside one kit memory | markers inside one kit memory only | met on the design's shapes |
 | antennas across the partitions' edges | no marker | none with the kit's antenna deck, diodes counted per layer, on the top's GDS with the partitions merged (`make antenna-strict`) | none | met |
 | equivalence of the routed netlists to the RTL | proved | both proved, `scan_en` at 0 | the same | met |
-| registers cleared from another clock domain | their data reaches only a two-stage synchronizer or registers cleared with them | 20 such registers in the top, none with another data load (`make reset-crossing`); the sign-off command does not judge reset crossings | the host view of the acquisition reset fed the AHB slave through logic (42 loads) | met by the project's check |
+| registers cleared from another clock domain | their data reaches only a two-stage synchronizer or registers cleared with them | 20 such registers in the top, none with another data load (`make reset-crossing`); the sign-off command does not judge reset crossings | not run; the host view of the acquisition reset fed the AHB slave and STATUS bit 0 directly | met by the project's check |
 
 ## What is closed and what is open
 
 Release 2.1 is not signed off in full. Run 38, one `make signoff` of commit ab8f9cf, gave SIGNOFF PASS at both levels, the partition with `signoff/wce_position_160.toml` (29 checks) and the top with `signoff/wce_top_160.toml` (30 checks), with the lock compared, and every project check passed, flat timing and the clock report with the GDS's fill included, except the top's share of spare cells, which stands in `signoff/pending` (`make spare-report`, 3.44% against the plan's 3%). The layouts of run 38 were built by the same make at commit 1891c08, and the commits between that and ab8f9cf change the testbench, documents, checks and make targets but no input of a layout stage, so no stage ran again. Run 40, `make signoff` from a clean checkout of commit 787e0e4, then rebuilt the same layouts byte for byte and passed the same way, with the same single miss. `signoff run --release` then passed at both levels on the same layouts (30 and 31 checks), each with its own `--out`, comparing the lock and the recorded figures.
 
-Closed in release 2.1 (records "Spare islands and revision cells", "Balanced partition trees", "Release 2.1, second candidate" and "Release 2.1, third candidate" in `runs/`): the testbench's expected ID changed first, and the RTL reads bits 7:0 of ID from eight revision cells, kit tie cells behind a wrapper that takes the bit as a parameter. Both levels carry spare islands (the specification's Spare cells) whose flops are clocked, reset and stitched into the chains as used flops are, and which the clock report, the scan shift and the hand-off's spare list count. Buffers at each partition's clk_smp pin make its clk_smp tree as deep as its clk_half tree, so flat timing with the GDS's fill passes and clk_half against clk_smp at the crossing registers is within the plan's 0.45 ns. Three faults of the RTL are mended in the third candidate, each with a test that failed before the mend:
+Closed in release 2.1 (records "Spare islands and revision cells", "Balanced partition trees", "Release 2.1, second candidate" and "Release 2.1, third candidate" in `runs/`): the testbench expects ID 0x5743_4504, and the RTL reads bits 7:0 of ID from eight revision cells, kit tie cells behind a wrapper that takes the bit as a parameter. Both levels carry spare islands (the specification's Spare cells) whose flops are clocked, reset and stitched into the chains as used flops are, and which the clock report, the scan shift and the hand-off's spare list count. Buffers at each partition's clk_smp pin make its clk_smp tree as deep as its clk_half tree, so flat timing with the GDS's fill passes and clk_half against clk_smp at the crossing registers is within the plan's 0.45 ns. The third candidate differs from release 2.0 in three points of the RTL, each with a test in `make signoff`:
 
-- The formatter acknowledged the fit's result only with the record's eighth word, so three lanes gave a result every 46 clk_qtr cycles instead of 43. It now copies the result as the record starts and releases the fit then. The fit's unit bench runs the fit into the formatter (`make fit-unit`, in CI): 46.00 cycles at three lanes before, 43.00 after, and 128.00 and 64.00 with one and two lanes.
-- The partition's ring bridge cleared its reply with the acquisition reset, so a RING_DATA read that the reset overtook could end OKAY with 0x0000. The reply now takes no reset. The testbench starts the reset at each of 53 clk_smp edges across a ring read and checks every OKAY: 11 wrong reads before, none after.
-- The host view of the acquisition reset, which falls at any time against hclk, fed the AHB slave and STATUS bit 0 directly. A second, plain hclk synchronizer now stands in between. The sign-off command's crossing check, with the reset waiver limited to the view's synchronizer, passed on both the former and the new layout, because it does not judge reset crossings; that stands in `signoff/pending` as a fault of the command, and `make reset-crossing` stands in for it, with 42 unsynchronized loads on the former layout and none on the new one.
+- The formatter copies the fit's result as a record starts and releases the fit then, so the fit gives a result every 128, 64 or 43 clk_qtr cycles with one, two or three lanes. The fit's unit bench runs the fit into the formatter and checks every record word (`make fit-unit`, also in CI). The design has one lane, whose rate is that of release 2.0.
+- A RING_DATA read that the acquisition reset overtakes ends with ERROR or with the ring's sample, because the partition's reply registers take no reset. Release 2.0 could end such a read OKAY with 0x0000. The testbench's `smp_reset` test starts the reset at every clk_smp edge across a ring read and checks every OKAY. The host clock is specified from 25 to 50 MHz, which keeps the partition's second answer after the reset clear of the host's capture.
+- The AHB slave and STATUS bit 0 take the host view of the acquisition reset through a second, plain hclk synchronizer, and follow the reset two hclk cycles later than in release 2.0. `make reset-crossing` finds no register of the top's netlist that is cleared from another domain and whose data reaches logic other than a synchronizer.
 
 Open and weak:
 
 - The top's spare cells are 3.44% of its cells, over the plan's 3%. Covering every row of the top within 195 um takes 73 islands on the staggered grid, and an island of the plan's mix holds at least 23 cells, so 3% would allow about 64. Islands that covered only the cells placed when they go in left later repair cells up to 585 um away, and centres chosen greedily needed 91 to 95 islands (records "Release 2.1 from a clean checkout" and "Balanced partition trees").
 - The sign-off command's crossing check does not judge reset crossings, so the project's `make reset-crossing` stands in for it (`signoff/pending`).
+- The testbench runs hclk at 50 MHz only. The lower limit of 25 MHz rests on the argument in the specification's Resets and is not simulated.
 - The trial metal-only change (`eco/trial`, `signoff/wce_top_160_trial.toml`, `make metal-synth metal-change metal-check metal-judge`) runs on the layouts of commit 8693b10, on which it was judged and signed off (run 36); its statement file names nets of those layouts, and it was not repeated on the layouts of run 38. It stays in the tree for that commit, outside `make signoff` and CI.
 - The top's clock trees change throughout with small changes of the placement. Placing the revision pairs of the 0 bits beside the ID read-path gate raised the chain ends' target at the tree step from 3.85 to 4.99 ns and was dropped, so those pairs still stand at the west edge, about 1.9 mm from the gate, and changing such a bit reroutes that long wire.
 - The hclk tree reaches spare islands 31 to 33 in the middle channel, whose hclk flops draw the synchronizer `u_ring.g_ack_sync[2]` into the channel.
