@@ -68,7 +68,7 @@ Open and weak:
 
 ## Release
 
-Release 2.1 is not signed off in full; its candidate is commit ab8f9cf (run 38, layouts built at commit 1891c08), whose only miss is the top's spare share; `make signoff` from a clean checkout of commit 787e0e4 (run 40) rebuilt those layouts byte for byte with the same result. The second candidate, commit 8693b10 (run 35), carries the three RTL faults that the third mends, and the trial metal-only change runs on its layouts. The first candidate, commit acfa99b (run 28), missed flat timing with the fill as well. The ID of every candidate reads 0x5743_4504, since none has been released. Release 2.0 is commit 161c2be (run 25). The commits after release 2.0 up to its record change documents, records, pictures and the run table, and commit 0d07851 also changed the `kit-drc` target's handling of the deck's exit code, which no layout reads. Release 2.0 stays buildable from its own commit: `make signoff` in a clean checkout of 161c2be rebuilds and signs it off as run 25 did, and `signoff lock` passes there (checked again on a checkout of 161c2be), since the lock holds the limits alone and they are unchanged.
+Release 2.1 is not signed off in full; its candidate is commit ab8f9cf (run 38, layouts built at commit 1891c08), whose only miss is the top's spare share, and the commits after it change documents, pictures, clock tables and run records only; `make signoff` from a clean checkout of commit 787e0e4 (run 40) rebuilt those layouts byte for byte with the same result. The second candidate, commit 8693b10 (run 35), carries the three RTL faults that the third mends, and the trial metal-only change runs on its layouts. The first candidate, commit acfa99b (run 28), missed flat timing with the fill as well. The ID of every candidate reads 0x5743_4504, since none has been released. Release 2.0 is commit 161c2be (run 25). The commits after release 2.0 up to its record change documents, records, pictures and the run table, and commit 0d07851 also changed the `kit-drc` target's handling of the deck's exit code, which no layout reads. Release 2.0 stays buildable from its own commit: `make signoff` in a clean checkout of 161c2be rebuilds and signs it off as run 25 did, and `signoff lock` passes there (checked again on a checkout of 161c2be), since the lock holds the limits alone and they are unchanged.
 
 Release 1.2 (140 MS/s) is commit 64e5f9d, release 1.1 commit d631e5f and release 1.0 commit ac03116. Release 1.2 is rebuilt from a clean checkout of its own commit with `make signoff`. Its limits stay in `signoff/wce_position.limits.toml` and `signoff/wce_top.limits.toml` unchanged, and its records are under `runs/release_1_2/`.
 
